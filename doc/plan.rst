@@ -1,0 +1,461 @@
+.. ============================================================================
+.. plan.rst : design, floorplan, clocking and budgets
+.. ============================================================================
+
+================
+Ajuga-PME plan
+================
+
+1 Design
+========
+
+The page-migration engine (PME) moves 64 KB pages between the two memory tiers of one HBM partition while the
+partition's translated accesses keep flowing. It is one flat block in ASAP7 at 900 MHz, of about 50,000 standard
+cells and 14 SRAM macros, with memory BIST and 16 scan chains. The GPU carries eight instances, one beside each
+partition's fabric stop. The top module is ``pme``, and its one parameter ``SLOTS`` sets how many pages can be in
+migration at once (section 14).
+
+The ports, messages, registers and ordering rules are given in the Ajuga-PME interface specification, cited below by
+section. This plan gives the units, clocking, floorplan and the derivation of the main sizes and margins.
+
+2 Units and data flow
+=====================
+
+A descriptor enters the descriptor queue and leaves it in order into a free slot of the sequencer. The sequencer takes
+each page through block, invalidate, drain, copy, rewrite and release (interface specification, section 5). While a
+page's tag is active, the page fence compares every access with it in one cycle. A miss passes to ``acc_out``, and a
+hit is appended to its page's list in the held-access queue. The invalidate and rewrite unit sends the MMU requests
+and counts the acknowledgements. The copy engine moves one 64-byte line per cycle from the source tier port through
+the copy buffer to the destination tier port, and on release the held headers replay to the MMU at one per cycle.
+
+The units are listed below.
+
+.. table:: Units
+
+   ======================  ===================  ====================================================  =========================
+   Unit                    Module               Function                                              Storage
+   ======================  ===================  ====================================================  =========================
+   Descriptor queue        ``pme_desc_queue``   256 descriptors in order, one access per cycle        2 x ``fakeram_256x64``
+   Sequencer               ``pme_seq``          phases of each slot, descriptor fields                flops, SLOTS entries
+   Page fence              ``pme_fence``        36-bit tags, one-cycle compare, hit or miss           flops, SLOTS entries
+   Held-access queue       ``pme_held_queue``   256 headers in per-page lists, free list, replay      4 x ``fakeregfile_128x64``
+   Invalidate and rewrite  ``pme_inval``        MMU requests, acknowledgement counting, abort         flops
+   Copy engine             ``pme_copy``         tier commands, 128-line copy buffer                   8 x ``fakeregfile_128x64``
+   Register block          ``pme_regs``         AXI4-Lite slave on ``axi_clk``                        flops
+   BIST controller         ``pme_bist``         March C- on all 14 macros                             flops
+   Clock and reset         ``pme_clk_rst``      AXI clock gate, reset synchronizers, port enables     flops, one ICG
+   ======================  ===================  ====================================================  =========================
+
+Every macro sits in a wrapper together with its BIST collar, which is a 2:1 mux on each macro input
+(``pme_mem_rf128x64`` and ``pme_mem_sp256x64``). The clock gate and the two-stage synchronizer have wrappers of their
+own (``pme_clk_gate`` and ``pme_sync``), and no other module instantiates a kit cell.
+
+3 Clocks and modes
+==================
+
+All clocks come from the one port ``core_clk`` and are synchronous (interface specification, section 1). ``axi_clk``
+is the output of an ICG in ``pme_clk_rst`` whose enable is the pin ``axi_clk_phase``. The phase is not registered,
+because a register would put every AXI edge one core cycle behind the partner's. Its path is timed by the
+clock-gating check of the ICG against the 445 ps budget. The AXI4-Lite master takes the same phase from the same
+clock controller, so both sides of the AXI4-Lite port are clocked from one phase.
+
+The timing set-up of each mode is listed below. Every mode has 30 ps of setup and 8 ps of hold uncertainty, and
+closes at SS (0.63 V, 100 C) with 5% OCV, with hold also at FF.
+
+.. table:: Timing by mode
+
+   ======  ==============================  ==============================================  ==================================
+   Mode    Clocks                          Static pins                                     Notes
+   ======  ==============================  ==============================================  ==================================
+   func    ``core_clk``, ``axi_clk``       ``test_mode``, ``scan_en``, ``bist_mode`` at 0  macro paths through the collars
+   bist    ``core_clk``, ``axi_clk``       ``bist_mode`` at 1                              collars select the controller
+   shift   ``scan_clk`` (10 ns)            ``test_mode`` and ``scan_en`` at 1              ICG passes every edge, 4 ns ports
+   ======  ==============================  ==============================================  ==================================
+
+Functional macro paths are timed through the collar muxes and carry no exception. The clock tree starts at the
+``core_clk`` pin on the east edge and reaches port registers on all four edges, so the tree is balanced for the skew
+between port registers as well as for the internal paths. The AXI clock gate stands beside the register block, and
+``axi_clk`` gets its own branch from it.
+
+4 Resets
+========
+
+Each clock domain has its own reset pin, ``core_rst_n`` or ``axi_rst_n``, asynchronous and active low. Each pin
+passes through a two-stage synchronizer clocked by its own domain. All other flops reset synchronously, because no
+ASAP7 scan flop has an asynchronous reset. From the synchronized level S, one flop makes the domain's logic reset
+(S a cycle later), and a second flop makes the port enable (S and the logic reset, a cycle later). Every ready and
+valid output of the domain is its register ANDed with the port enable. Both inputs of that AND gate are flop
+outputs, so these outputs are ordinary port paths with no asynchronous path and no exception.
+
+The sequence is listed below, in edges of the domain's own clock after the pin changes. Metastability in the first
+stage can add one edge.
+
+.. table:: Reset sequence
+
+   ======  ===========================================  ===========================================
+   Edge    Assertion                                    Release
+   ======  ===========================================  ===========================================
+   1       first stage low                              first stage high
+   2       S low                                        S high
+   3       logic reset and port enable fall             logic reset rises, port enable stays low
+   4       logic cleared                                logic runs, port enable rises
+   5       no transfer possible                         first transfer possible
+   ======  ===========================================  ===========================================
+
+A transfer that completes at edge 3 enters logic that is cleared at edge 4, and is discarded with all other state.
+No transfer completes after the port enable has fallen, and no port takes a transfer while the logic behind it is
+in reset. A core reset alone discards every descriptor, slot, held header and copy. The AXI registers keep their
+values. After the release the PME flips its epoch bit and sends an abort request to the MMU, and keeps
+``acc_in_ready`` and ``desc_ready`` low until the abort is acknowledged. An AXI reset alone returns the registers to
+their reset values while the core domain continues, and the AXI master is reset with it. The interface
+specification, section 8, gives what each port sees.
+
+5 Memories
+==========
+
+The memory groups are listed below. The sizes are those of the kit's abstracts.
+
+.. table:: Memory groups
+
+   ================  ======  ========================  ============  ===============  =============  ============
+   Group             Macros  Kit cell                  Words x bits  Size (um)        Each (um2)     Group (um2)
+   ================  ======  ========================  ============  ===============  =============  ============
+   Copy buffer       8       ``fakeregfile_128x64``    128 x 64      8.36 x 33.60     280.90         2,247.2
+   Held queue        4       ``fakeregfile_128x64``    128 x 64      8.36 x 33.60     280.90         1,123.6
+   Descriptor queue  2       ``fakeram_256x64``        256 x 64      16.72 x 42.00    702.24         1,404.5
+   Total             14                                                                              4,775.2
+   ================  ======  ========================  ============  ===============  =============  ============
+
+The copy buffer is one 512-bit word of 128 lines, in which macro *k* holds bytes 8\ *k* to 8\ *k*\ +7, with one write
+and one read in every cycle. The held queue is two banks of 128 entries, and each entry of 128 bits (header and next
+pointer) spans two macros. The descriptor queue keeps the low and high halves of each descriptor in its two macros.
+A read and a write of one address in the same cycle of a two-port macro has no defined result, so neither the
+function nor the BIST issues one.
+
+Every signal pin of both macros is on the macro's left edge on M4. Their supply pins are M4 strips across the full
+width, and they obstruct M1 to M4 only, so M5 and above cross them. The Liberty views are typical only, with 218 ps
+from clock to output and 50 ps of setup and of hold. They are used with a 10% derate, which gives 240 ps and 55 ps,
+and every figure below that rests on them is marked as an estimate. The kit's simulation model of
+``fakeregfile_128x64`` has the ports of a single-port memory and that of ``fakeram_256x64`` ORs a write into the old
+word, so the testbench uses behavioural models of its own.
+
+6 Floorplan
+===========
+
+The outline is a rectangle 1.2 wide by 1 high, sized so that standard cells and macros fill 56% of the core. The
+first estimate is a core of 174.96 by 145.80 um (section 7). The outline is fixed at RTL freeze from the area
+measured then. Rows are 0.27 um high and sites 0.054 um wide.
+
+The placement of the macros is listed below.
+
+.. table:: Macro placement
+
+   ====================  ====================================================  ==================  =====================
+   Macros                Place                                                 Orientation         Pins face
+   ====================  ====================================================  ==================  =====================
+   Copy buffer 0 to 7    one row across the middle, byte order west to east    even MY, odd R0     the shared channel
+   Held queue 0 to 3     west half, between the fence and the west pins        pairs MY and R0     the shared channel
+   Descriptor low, high  east edge, beside the descriptor pins                 R0                  west, the queue logic
+   ====================  ====================================================  ==================  =====================
+
+Neighbouring copy-buffer macros are mirrored, so each pair shares one pin channel of about 8 um. The channel holds the
+collar muxes, the write registers and the hold buffers of both macros. Macro *k* stands under the tier pins of bytes
+8\ *k* to 8\ *k*\ +7 on both the north and south edges. The slice of both 512-bit buses then runs straight north and
+south in its column on M5 and M7, between the tier registers at the edges and the channel. The fence and sequencer
+lie west of the copy field, and the register block, BIST controller and clock and reset logic lie east of it. Every
+macro keeps a 2 um halo for pin access. Macros are not rotated, since their M4 pins must stay on the horizontal
+layer.
+
+Tier A pins are on the south edge and tier B pins on the north. The access and MMU pins are on the west edge, and the
+descriptor, AXI4-Lite, clock, reset and test pins on the east. North and south pins are on M5, and west and east pins
+on M4. Signals route on M1 to M7.
+
+The power grid is listed below. The block's supply pins are its M9 straps. Besides the followpin rails and the via
+stacks, the only power metal below M8 is the short M5 straps over each macro, which join its M4 supply pins to M8.
+
+.. table:: Power grid
+
+   ======  ==========  ===============================================  ==========  =============
+   Layer   Direction   Use                                              Width (um)  Pitch (um)
+   ======  ==========  ===============================================  ==========  =============
+   M1, M2  horizontal  followpin rails, joined by V1                    0.018       0.54 per net
+   M5      vertical    over each macro, 4 straps per net                0.12        about 1.0
+   M8      horizontal  straps, feed the macro straps                    0.5         10.8 per net
+   M9      vertical    straps and block pins, via stacks to the rails   1.0         21.6 per net
+   ======  ==========  ===============================================  ==========  =============
+
+7 Area
+======
+
+The first estimate of the area is listed below. The flops are counted as ``SDFHx1`` scan flops (1.35 by 0.27 um),
+and the other cells at a mean of 0.108 um2, or about 7.4 sites.
+
+.. table:: Area estimate
+
+   ================================  ========  ============  ==========
+   Item                              Count     Each (um2)    Area (um2)
+   ================================  ========  ============  ==========
+   Scan flops                        16,000    0.3645        5,832
+   Other standard cells              34,000    0.108         3,672
+   Macros                            14                      4,775
+   Total                                                     14,279
+   ================================  ========  ============  ==========
+
+At 56% the core needs 14,279 / 0.56 = 25,499 um2. A ratio of 1.2 gives a height of (25,499 / 1.2)^0.5 = 145.8 um
+and a width of 174.9 um. On the placement grid this is 3,240 sites by 540 rows, or 174.96 by 145.80 um, which is
+25,509 um2 and 55.98% full. The macros with their halos take 4,775 + 2,708 = 7,483 um2, which leaves 18,026 um2 for
+standard cells at a density of 9,504 / 18,026 = 53%. This is an estimate. The buffers and hold cells that the layout
+adds are in the area measured at RTL freeze.
+
+8 Pins
+======
+
+The pins of the port list are counted below by edge. The pitch is the edge length of the estimated core divided by
+the pin count, and it is compared with the 0.048 um pitch of M4 and M5.
+
+.. table:: Pins by edge
+
+   ======  ==================================  =====  =====  ==========  ==========  ===============
+   Edge    Interfaces                          Ports  Pins   Length      Pitch       Tracks per pin
+   ======  ==================================  =====  =====  ==========  ==========  ===============
+   South   tier A                              12     1,100  174.96 um   0.159 um    3.3 on M5
+   North   tier B                              12     1,100  174.96 um   0.159 um    3.3 on M5
+   West    access in, access out, drain, MMU   18     341    145.80 um   0.428 um    8.9 on M4
+   East    descriptor, AXI4-Lite, clock,       32     278    145.80 um   0.524 um    10.9 on M4
+           reset, test
+   Total                                       74     2,819
+   ======  ==================================  =====  =====  ==========  ==========  ===============
+
+Each tier edge carries 1,024 data pins (512 write and 512 read) and 76 control pins. The data pins of byte slice *k*
+stand over copy-buffer column *k*. With a copy field of four pairs of 2 x 8.36 um plus an 8 um channel, and three
+4 um gaps, the field is 110.9 um wide, so the data pins are at 110.9 / 1,024 = 0.108 um, or 2.3 M5 tracks per pin.
+The control pins stand beside the field. Every edge thus keeps more than two tracks per pin.
+
+9 Port budgets
+==============
+
+The internal time of a port path is the period less the partner's budget and the setup uncertainty. It holds the
+clock-to-output or setup of the port register and the wire to the pin. The last column divides it by 1.05 for the
+OCV derate.
+
+.. table:: Port budgets and internal times
+
+   ==============================  ==========  ========  ========  ==========  ==========
+   Path                            Clock       Period    Budget    Internal    With OCV
+   ==============================  ==========  ========  ========  ==========  ==========
+   Access in and out, drain        core_clk    1,111 ps  500 ps    581 ps      553 ps
+   MMU                             core_clk    1,111 ps  555 ps    526 ps      501 ps
+   Tier A, descriptor, test pins   core_clk    1,111 ps  445 ps    636 ps      606 ps
+   Tier B                          core_clk    1,111 ps  610 ps    471 ps      449 ps
+   ``axi_clk_phase`` to the ICG    core_clk    1,111 ps  445 ps    636 ps      606 ps
+   AXI4-Lite                       axi_clk     2,222 ps  1,110 ps  1,082 ps    1,030 ps
+   Every port in shift             scan_clk    10 ns     4 ns      5,970 ps    5,686 ps
+   ==============================  ==========  ========  ========  ==========  ==========
+
+The macro paths are listed below as estimates, from the derated typical values.
+
+.. table:: Macro paths (estimate)
+
+   ==================================  =================================  ==========
+   Path                                Arithmetic                         Time left
+   ==================================  =================================  ==========
+   Macro read to a register            1,111 - 240 - 30                   841 ps
+   Register to a macro input           1,111 - 55 - 30                    1,026 ps
+   Hold into a macro input at FF       55 + 8 against about 60 of path    -3 ps
+   ==================================  =================================  ==========
+
+Hold into the macros therefore needs hold buffers, which stand in the pin channels. The internal paths that bind are
+the fence compare (a 36-bit tag against SLOTS tags down to one hit flag, with the header fanned out to every
+comparator), the held queue's next-pointer read that feeds the next read address during replay, and the two 512-bit
+buses between the edge registers and the copy-buffer pins through the collar muxes.
+
+10 Latencies
+============
+
+An access that misses must be taken on ``acc_out`` within 4 cycles of being taken on ``acc_in``, and the first held
+header of a released page must be taken on ``mmu_replay`` within 5 cycles of the write-entry acknowledgement, in both
+cases while the output's ready stays high (interface specification, sections 3.2 and 5.7). The stages of the miss
+path are listed below.
+
+.. table:: Miss path
+
+   ====================================================  ==============
+   Stage                                                 Cycles
+   ====================================================  ==============
+   ``acc_in`` register to the fence compare              from the RTL
+   Fence compare to the miss queue                       from the RTL
+   Miss queue to the ``acc_out`` register                from the RTL
+   Total                                                 from the RTL
+   Limit                                                 4
+   ====================================================  ==============
+
+The stages of the replay path are listed below.
+
+.. table:: Replay path
+
+   ====================================================  ==============
+   Stage                                                 Cycles
+   ====================================================  ==============
+   ``mmu_ack`` register to the release decision          from the RTL
+   Release decision to the held-queue head read          from the RTL
+   Macro read to the ``mmu_replay`` register             from the RTL
+   Total                                                 from the RTL
+   Limit                                                 5
+   ====================================================  ==============
+
+The held-queue reserve of 8 entries must cover every access that can be between the ``acc_in_ready`` register and
+the held-queue write. That count is also taken from the RTL.
+
+11 Copy throughput
+==================
+
+11.1 Copy-buffer credit
+-----------------------
+
+A copy-buffer line is allocated when its read is issued and freed when it is read out for the tier write. It is
+therefore held for the read latency L plus the pipeline p (command register, read-data register, buffer write and
+buffer read, about 6 cycles, from the RTL). One line per cycle needs at least L + p lines. Lines leave in allocation
+order, so when two pages are read at once, each line waits for the slower tier. The cases are listed below, with the
+testbench's latencies of 40 cycles on tier A and 100 on tier B.
+
+.. table:: Copy-buffer lines needed
+
+   ======================================  ==============  ========  ============  ==============
+   Case                                    Lines issued    Held      Lines needed  Left of 128
+   ======================================  ==============  ========  ============  ==============
+   One page read from tier A               1 per cycle     46        46            82
+   One page read from tier B               1 per cycle     106       106           22
+   Two pages, A to B and B to A            1/2 + 1/2       106       106           22
+   ======================================  ==============  ========  ============  ==============
+
+The buffer keeps one line per cycle up to a read latency of 128 - 6 = 122 cycles, less the tier's jitter. With two
+pages in opposite directions it holds 53 lines of each, and both fit.
+
+11.2 Page time
+--------------
+
+A page read from one tier and written to the other needs 1,024 reads on one channel and 1,024 writes on the other,
+so it takes 1,024 data cycles without stalls. With directions alternating, each tier channel carries the reads of
+the pages that leave it and the writes of the pages that arrive, which is 2,048 commands per pair of pages. A pair
+takes 2,048 cycles, or 1,024 per page, only if both channels are busy in every cycle. Copying one page after another
+leaves tier A's channel idle while the next page's first read from tier B is outstanding. A pair then takes
+1,024 + 100 + 1,024 = 2,148 cycles, or 1,074 per page. Two pages in opposite directions are therefore read at once,
+and each channel alternates between the read of one and the write of the other (interface specification, section
+5.5). Each page then moves at one line every two cycles, and the pair at one line per cycle. ``LEAD`` must be at
+least 3, so that the next page is invalidated and drained before its reads are due. Its reset value is 4.
+
+The workload run is held to 1,056 cycles per page, which is 1,024 + 32. Over its 16 pages or more this leaves at
+least 16 x 32 = 512 cycles for start-up and tail, estimated below.
+
+.. table:: Start-up and tail of the workload (estimate)
+
+   ====================================================================  ==========
+   Part                                                                  Cycles
+   ====================================================================  ==========
+   Descriptor to active tag, invalidate round trip, drain                35
+   Buffer full at the start before tier B data return (106 - 128 / 2)    42
+   Last read from tier B until its line is written out                   106
+   Last write completion, taken as 100                                   100
+   Write-entry round trip, first replay and last held headers            35
+   Total                                                                 318
+   ====================================================================  ==========
+
+This gives 1,024 + 318 / 16 = 1,044 cycles per page, 12 below the limit. A page whose source and destination tier
+are the same puts 2,048 commands on one channel and takes at least 2,048 cycles.
+
+12 BIST
+=======
+
+March C- takes 10 operations per word for each data background ({w0}, up {r0, w1}, up {r1, w0}, down {r0, w1},
+down {r1, w0}, {r0}). The run uses two backgrounds, solid and checkerboard. The twelve two-port macros share one bus
+and the two single-port macros another, and both buses run at once. Each macro does one operation per cycle.
+
+.. table:: BIST cycles
+
+   ============================  ======  =====  ===============  ================
+   Group                         Macros  Words  One background   Two backgrounds
+   ============================  ======  =====  ===============  ================
+   Copy buffer and held queue    12      128    1,280            2,560
+   Descriptor queue              2       256    2,560            5,120
+   ============================  ======  =====  ===============  ================
+
+The run lasts as long as the descriptor group, 5,120 cycles, plus about 2 cycles of read latency and compare at each
+of the 12 element changes and a few for start and done, about 5,150 cycles against the limit of 30,000. Testing the
+14 macros one after another would take 12 x 2,560 + 2 x 5,120 = 40,960 cycles, so the parallel buses are needed.
+
+13 IR drop
+==========
+
+The drop allowed on each rail is 3% of 0.63 V, which is 18.9 mV at the SS corner. The PME is flat, so the whole
+figure is this block's, measured from its M9 pins. The power used for the grid is listed below. All of it is an
+estimate until the workload run gives the activity.
+
+.. table:: Power estimate
+
+   ==========================================================================  ========
+   Part                                                                        Power
+   ==========================================================================  ========
+   Two-port macros, 12 x 3 mW                                                  36 mW
+   Single-port macros, 2 x 2 mW                                                4 mW
+   Clock, 16,000 flops at 1.35 fF of pin, wire and tree, and the flops' own    15 mW
+   Tier and copy buses, 2,048 wires of 11.5 fF, random data                    3 mW
+   Other logic and leakage                                                     7 mW
+   Total                                                                       65 mW
+   ==========================================================================  ========
+
+At 0.63 V this is 103 mA on each rail, 63 mA of it in the macros. The copy-buffer row draws 24 mW on about
+111 x 34 um, 6.4 mW per 1,000 um2 against 2.5 on average. The budget is shared out as listed below. The
+resistances are the platform's RC values (M1 70.4 and M2 46.2 ohm per um, V1 to V3 17.2, V4 and V5 11.8, V6 and V7
+8.2, V8 6.3 ohm per cut).
+
+.. table:: IR-drop budget (estimate)
+
+   ==============================  ======================================================================  =========  ==========
+   Part                            Arithmetic                                                              Drop       Share
+   ==============================  ======================================================================  =========  ==========
+   M1 and M2 rails                 27.9 ohm/um x 1.8 uA/um x (21.6 um)^2 / 8                               2.9 mV     8.0 mV
+   Via stacks from M9 to M2        38.9 uA x 80.7 ohm / 2 cuts                                             1.6 mV     2.0 mV
+   Macro stacks from M4 to M8      4.76 mA x 40.0 ohm / 48 cuts                                            4.0 mV     4.0 mV
+   M8 and M9 straps                not in the platform's RC values, judged by the sign-off IR check                   4.9 mV
+   Total                                                                                                              18.9 mV
+   ==============================  ======================================================================  =========  ==========
+
+The rail current of 1.8 uA per um is three times the mean of 39.7 mA over 66,800 um of rows, to cover the register
+rows at the edges and the channels. Fed from both ends, the rails allow a via-stack spacing of up to
+(8 x 8.0 mV / (27.9 x 1.8 uA))^0.5 = 36 um, and 21.6 um is used. A macro draws 3 mW / 0.63 V = 4.76 mA, so it needs
+at least 40.0 / 0.84 = 48 single cuts from M4 to M8. Four M5 straps per net crossing three M8 straps with four cuts
+each give 48.
+
+14 Size
+=======
+
+``SLOTS`` moves the size most. A slot holds about 160 flops (tag, entry index, new entry, tiers, phase and its list
+pointers) and about 240 other cells, so a step of 16 slots moves about 6,400 cells, 13% of the planned 50,000.
+``SLOTS`` is 32 for the first synthesis and is then set, within 16 to 48, to the value whose cell count comes nearest
+50,000. Fewer slots mean fewer overlapping migrations, not a slower copy. The measured figures are listed below.
+
+.. table:: Synthesis by SLOTS
+
+   ======  ==============  ==============  ==============
+   SLOTS   Cells           Flops           Area (um2)
+   ======  ==============  ==============  ==============
+   16      from run ...    from run ...    from run ...
+   32      from run ...    from run ...    from run ...
+   48      from run ...    from run ...    from run ...
+   ======  ==============  ==============  ==============
+
+15 Vt mix
+=========
+
+At most 25% of the cells may be SLVT, which is 12,500 of 50,000, to hold the leakage of eight instances. LVT is free.
+Synthesis maps to RVT and LVT cells, and SLVT cells are used only where timing repair needs them on the binding paths
+of section 9. The share is reported for every synthesis and layout run.
+
+16 Scan
+=======
+
+All flops except the reset synchronizers become ``SDFH`` scan flops after the floorplan. Their only output is QN, so
+the chains invert. They are stitched by location after global placement into 16 chains. With the estimate of 16,000
+flops a chain holds 1,000, and 5% allows a spread of 50, while stitching by location balances them to within one
+flop. A chain of 1,000 shifts in 10 us at 100 MHz. ``scan_en`` gets a buffer tree, and no chain ends on a
+synchronizer's first stage.
