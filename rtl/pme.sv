@@ -121,8 +121,8 @@ module pme #(
   logic [SLOTS-1:0][35:0] tag_page;
   logic [SLOTS-1:0][25:0] entry_index;
   logic [SLOTS-1:0][63:0] new_entry;
-  logic [2:0]             miss_count;
-  logic                   miss_leave;
+  logic [2:0]             misses_inside;
+  logic                   miss_left;
   logic                   fence_hold;
 
   // Hits
@@ -143,10 +143,14 @@ module pme #(
   logic                   grant_valid;
   logic [5:0]             grant_slot;
   logic [SLOTS-1:0]       wait_inval;
+  logic [SLOTS-1:0]       wait_taken;
   logic [SLOTS-1:0]       wait_write;
   logic                   inval_done;
+  logic                   taken_done;
   logic                   write_done;
   logic [5:0]             ack_slot;
+  logic [SLOTS-1:0]       ack_select;
+  logic [SLOTS-1:0]       old_taken;
   logic                   abort_pending;
   logic [31:0]            stale_count;
 
@@ -250,8 +254,8 @@ module pme #(
     .tag_write_page      (tag_write_page),
     .tag_activate        (tag_activate),
     .tag_page            (tag_page),
-    .miss_count          (miss_count),
-    .miss_leave          (miss_leave),
+    .misses_inside       (misses_inside),
+    .miss_left           (miss_left),
     .acc_out_drain_valid (acc_out_drain_valid),
     .acc_out_drain_ready (acc_out_drain_ready),
     .request_inval       (request_inval),
@@ -260,10 +264,12 @@ module pme #(
     .grant_valid         (grant_valid),
     .grant_slot          (grant_slot),
     .wait_inval          (wait_inval),
+    .wait_taken          (wait_taken),
     .wait_write          (wait_write),
     .inval_done          (inval_done),
+    .taken_done          (taken_done),
     .write_done          (write_done),
-    .ack_slot            (ack_slot),
+    .ack_select          (ack_select),
     .entry_index         (entry_index),
     .new_entry           (new_entry),
     .start_valid         (start_valid),
@@ -276,6 +282,7 @@ module pme #(
     .read_done_valid     (read_done_valid),
     .done_valid          (done_valid),
     .done_slot           (done_slot),
+    .old_taken           (old_taken),
     .end_valid           (end_valid),
     .end_slot            (end_slot),
     .empty_valid         (empty_valid),
@@ -313,8 +320,8 @@ module pme #(
     .hit_valid      (hit_valid),
     .hit_slot       (hit_slot),
     .hit_header     (hit_header),
-    .miss_count     (miss_count),
-    .miss_leave     (miss_leave)
+    .misses_inside  (misses_inside),
+    .miss_left      (miss_left)
   );
 
   pme_held_queue #(
@@ -330,6 +337,7 @@ module pme #(
     .used_count        (held_count),
     .release_valid     (write_done),
     .release_slot      (ack_slot),
+    .old_taken         (old_taken),
     .tag_clear         (tag_clear),
     .mmu_replay_valid  (mmu_replay_valid),
     .mmu_replay_ready  (mmu_replay_ready),
@@ -376,10 +384,13 @@ module pme #(
     .entry_index     (entry_index),
     .new_entry       (new_entry),
     .wait_inval      (wait_inval),
+    .wait_taken      (wait_taken),
     .wait_write      (wait_write),
     .inval_done      (inval_done),
+    .taken_done      (taken_done),
     .write_done      (write_done),
     .ack_slot        (ack_slot),
+    .ack_select      (ack_select),
     .abort_pending   (abort_pending),
     .tier_stale      (tier_stale),
     .stale_count     (stale_count)

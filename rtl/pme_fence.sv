@@ -34,19 +34,21 @@ module pme_fence #(
   output logic [5:0]             hit_slot,
   output logic [63:0]            hit_header,
 
-  // Misses inside
-  output logic [2:0]             miss_count,
-  output logic                   miss_leave
+  // Misses inside after the last edge, and a miss that left at it
+  output logic [2:0]             misses_inside,
+  output logic                   miss_left
 );
 
-  // Accesses past the ready register at which it may stay high: two more can be taken
-  // before it falls, and all of them may miss into the five places of the miss queue.
-  localparam int MISS_DEPTH   = 4;
-  localparam int ENTRY_LIMIT  = 3;
+  // The ready register stays high only while at most three accesses are inside after the
+  // edge, so a taken miss has at most three misses ahead and leaves within four cycles.
+  // The port register and three queue entries then hold every miss when acc_out stalls.
+  localparam int MISS_DEPTH  = 3;
+  localparam int ENTRY_LIMIT = 3;
 
   logic                        ready_q;
   logic                        accept;
   logic [2:0]                  occupancy;
+  logic [2:0]                  occupancy_next;
 
   logic                        in_valid;
   logic [63:0]                 in_header;
@@ -62,28 +64,23 @@ module pme_fence #(
   logic                        result_miss;
 
   logic                        out_valid;
-  logic [63:0]                 out_header;
-  logic                        out_free;
-  logic [MISS_DEPTH-1:0][63:0] queue;
-  logic [1:0]                  queue_read;
-  logic [1:0]                  queue_write;
   logic [2:0]                  queue_count;
-  logic                        queue_empty;
-  logic                        take_queue;
-  logic                        miss_direct;
-  logic                        queue_push;
+  logic                        miss_leave;
 
   // Ready register
   assign acc_in_ready = ready_q & port_enable;
   assign accept       = acc_in_valid & acc_in_ready;
+
+  // Accesses inside: input, result, port register and queue
+  assign occupancy_next = occupancy + 3'(accept) - 3'(miss_leave) - 3'(hit_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q   <= 1'b0;
       occupancy <= '0;
     end else begin
-      ready_q   <= ~hold & held_space & (occupancy <= 3'(ENTRY_LIMIT));
-      occupancy <= occupancy + 3'(accept) - 3'(miss_leave) - 3'(hit_valid);
+      ready_q   <= ~hold & held_space & (occupancy_next <= 3'(ENTRY_LIMIT));
+      occupancy <= occupancy_next;
     end
   end
 
@@ -155,47 +152,32 @@ module pme_fence #(
   assign hit_header  = result_header;
 
   // Miss queue
-  assign acc_out_valid  = out_valid & port_enable;
-  assign acc_out_header = out_header;
-  assign miss_leave     = acc_out_valid & acc_out_ready;
-  assign out_free       = ~out_valid | miss_leave;
-  assign queue_empty    = (queue_count == '0);
-  assign take_queue     = out_free & ~queue_empty;
-  assign miss_direct    = out_free & queue_empty & result_miss;
-  assign queue_push     = result_miss & ~miss_direct;
-  assign miss_count     = 3'(out_valid) + queue_count + 3'(result_miss);
+  // The head of the queue is the port register.
+  pme_queue #(
+    .WIDTH (64),
+    .DEPTH (MISS_DEPTH)
+  ) miss_queue (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (result_miss),
+    .push_data  (result_header),
+    .pop        (miss_leave),
+    .head_valid (out_valid),
+    .head_data  (acc_out_header),
+    .stored     (queue_count)
+  );
 
+  assign acc_out_valid = out_valid & port_enable;
+  assign miss_leave    = acc_out_valid & acc_out_ready;
+
+  // Misses for the drain count
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
-    end else if (out_free) begin
-      out_valid <= take_queue | miss_direct;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (take_queue) begin
-      out_header <= queue[queue_read];
-    end else if (miss_direct) begin
-      out_header <= result_header;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue[queue_write] <= result_header;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      queue_read  <= '0;
-      queue_write <= '0;
-      queue_count <= '0;
+      misses_inside <= '0;
+      miss_left     <= 1'b0;
     end else begin
-      queue_read  <= queue_read + 2'(take_queue);
-      queue_write <= queue_write + 2'(queue_push);
-      queue_count <= queue_count + 3'(queue_push) - 3'(take_queue);
+      misses_inside <= 3'(out_valid) + queue_count + 3'(result_miss) - 3'(miss_leave);
+      miss_left     <= miss_leave;
     end
   end
 

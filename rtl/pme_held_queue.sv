@@ -19,6 +19,7 @@ module pme_held_queue #(
   // Release and tag end
   input  logic               release_valid,
   input  logic [5:0]         release_slot,
+  input  logic [SLOTS-1:0]   old_taken,
   output logic [SLOTS-1:0]   tag_clear,
 
   // Replay
@@ -75,6 +76,9 @@ module pme_held_queue #(
   logic [SLOTS-1:0]        ending;
   logic [SLOTS-1:0]        end_now;
 
+  logic [SLOT_BITS-1:0]    hit_index;
+  logic                    hit_zero;
+  logic                    hit_one;
   logic [7:0]              hit_tail;
   logic                    hit_reads_tail;
   logic                    link;
@@ -90,12 +94,16 @@ module pme_held_queue #(
 
   logic                    serve_valid;
   logic [5:0]              serve;
+  logic [SLOT_BITS-1:0]    serve_index;
   logic                    serve_zero;
   logic                    serve_one;
   logic                    serve_ending;
+  logic                    serve_taken;
   logic                    serve_hit;
+  logic                    serve_in_stages;
   logic                    room;
   logic                    decide_end;
+  logic                    park;
   logic                    finish_empty;
   logic                    read;
   logic                    read_last;
@@ -123,7 +131,7 @@ module pme_held_queue #(
   logic [63:0]             o_header;
   logic                    o_taken;
   logic                    o_stay;
-  logic                    m_to_s;
+  logic                    s_stay;
   logic                    m_stays;
 
   // Macros
@@ -159,8 +167,9 @@ module pme_held_queue #(
     kept_valid = spare_valid;
     kept_entry = spare_entry;
     if (hit_valid) begin
-      kept_valid = {1'b0, spare_valid[1]};
-      kept_entry = {spare_entry[1], spare_entry[1]};
+      kept_valid[0] = spare_valid[1];
+      kept_valid[1] = 1'b0;
+      kept_entry[0] = spare_entry[1];
     end
   end
 
@@ -229,10 +238,14 @@ module pme_held_queue #(
   // Link from the old tail
   // When the tail is read in the cycle a hit appends behind it, its next pointer is not
   // written, because the macro has no defined result for a read and a write of one address.
-  // The new entry becomes the head instead.
-  assign hit_tail       = tail[hit_slot[SLOT_BITS-1:0]];
-  assign hit_reads_tail = read & (serve == hit_slot) & count_one[hit_slot[SLOT_BITS-1:0]];
-  assign link           = hit_valid & ~count_zero[hit_slot[SLOT_BITS-1:0]] & ~hit_reads_tail;
+  // The new entry becomes the head instead. Hit slots are below SLOTS; the guards keep the
+  // reads inside the arrays when SLOTS is not a power of two.
+  assign hit_index      = hit_slot[SLOT_BITS-1:0];
+  assign hit_zero       = (32'(hit_index) < SLOTS) ? count_zero[hit_index] : 1'b1;
+  assign hit_one        = (32'(hit_index) < SLOTS) ? count_one[hit_index] : 1'b0;
+  assign hit_tail       = (32'(hit_index) < SLOTS) ? tail[hit_index] : '0;
+  assign hit_reads_tail = read & (serve == hit_slot) & hit_one;
+  assign link           = hit_valid & ~hit_zero & ~hit_reads_tail;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
@@ -266,11 +279,13 @@ module pme_held_queue #(
   end
 
   // Page end decision
-  // A page released with at most one entry ends at once; a longer list ends when its replay
-  // is down to one entry. Hits compared up to the decision are still appended.
+  // The end needs the release and the second invalidate acknowledgement. A page that has both
+  // at its release with at most one entry ends at once; otherwise the end is decided when the
+  // served list is down to one entry or none. Hits compared up to the decision are still
+  // appended.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      end_now[s] = (release_valid && release_slot == 6'(s) && (count_zero[s] || count_one[s]))
+      end_now[s] = (release_valid && release_slot == 6'(s) && old_taken[s] && (count_zero[s] || count_one[s]))
                 || (decide_end && serve == 6'(s));
     end
   end
@@ -281,58 +296,71 @@ module pme_held_queue #(
   // Replay order
   // ==========================================================================
 
-  pme_slot_fifo #(
+  pme_queue #(
+    .WIDTH (6),
     .DEPTH (SLOTS)
   ) first_queue (
     .clk        (clk),
     .rst_n      (rst_n),
     .push       (release_valid),
-    .push_slot  (release_slot),
+    .push_data  (release_slot),
     .pop        (first_pop),
     .head_valid (first_valid),
-    .head_slot  (first_slot)
+    .head_data  (first_slot),
+    .stored     ()
   );
 
-  pme_slot_fifo #(
+  pme_queue #(
+    .WIDTH (6),
     .DEPTH (SLOTS)
   ) rest_queue (
     .clk        (clk),
     .rst_n      (rst_n),
     .push       (rest_push),
-    .push_slot  (first_slot),
+    .push_data  (serve),
     .pop        (rest_pop),
     .head_valid (rest_valid),
-    .head_slot  (rest_slot)
+    .head_data  (rest_slot),
+    .stored     ()
   );
 
   // Served slot
   // A released page whose first header has not been read goes ahead of the older lists.
-  assign serve_valid  = first_valid | rest_valid;
-  assign serve        = first_valid ? first_slot : rest_slot;
-  assign serve_zero   = count_zero[serve[SLOT_BITS-1:0]];
-  assign serve_one    = count_one[serve[SLOT_BITS-1:0]];
-  assign serve_ending = ending[serve[SLOT_BITS-1:0]];
-  assign serve_hit    = hit_valid & (hit_slot == serve);
-  assign room         = ~(o_valid & s_valid & m_valid);
+  // Every released page that has not ended is in one of the two queues.
+  assign serve_valid     = first_valid | rest_valid;
+  assign serve           = first_valid ? first_slot : rest_slot;
+  assign serve_index     = serve[SLOT_BITS-1:0];
+  assign serve_zero      = (32'(serve_index) < SLOTS) ? count_zero[serve_index] : 1'b1;
+  assign serve_one       = (32'(serve_index) < SLOTS) ? count_one[serve_index]  : 1'b0;
+  assign serve_ending    = (32'(serve_index) < SLOTS) ? ending[serve_index]     : 1'b0;
+  assign serve_taken     = (32'(serve_index) < SLOTS) ? old_taken[serve_index]  : 1'b0;
+  assign serve_hit       = hit_valid & (hit_slot == serve);
+  assign serve_in_stages = (m_valid & (m_slot == serve)) | (s_valid & (s_slot == serve))
+                         | (o_valid & (o_slot == serve));
+  assign room            = ~(o_valid & s_valid & m_valid);
 
   // Read decision
   // The final entry is read only after the page's end is decided, and it carries the mark
-  // unless a hit for the page is one cycle from being appended.
-  assign decide_end   = serve_valid & ~serve_ending & (serve_zero | serve_one);
-  assign finish_empty = serve_valid & serve_ending & serve_zero & ~serve_hit;
-  assign read         = serve_valid & room & ~serve_zero & (serve_ending | ~serve_one);
+  // unless a hit for the page is one cycle from being appended. Before the second invalidate
+  // acknowledgement the list is read to its end without the mark, and an empty list goes to
+  // the back of the older lists, so that old translations that still come are replayed. An
+  // ended empty list waits until its headers already read have left on the replay port.
+  assign decide_end   = serve_valid & ~serve_ending & serve_taken & (serve_zero | serve_one);
+  assign park         = serve_valid & ~serve_ending & ~serve_taken & serve_zero;
+  assign finish_empty = serve_valid & serve_ending & serve_zero & ~serve_hit & ~serve_in_stages;
+  assign read         = serve_valid & room & ~serve_zero & (serve_ending | ~serve_one | ~serve_taken);
   assign read_last    = serve_ending & serve_one & ~serve_hit;
 
-  assign first_pop = first_valid & (read | finish_empty);
-  assign rest_push = first_valid & read & ~read_last;
-  assign rest_pop  = ~first_valid & ((read & read_last) | finish_empty);
+  assign first_pop = first_valid & (read | finish_empty | park);
+  assign rest_push = park | (first_valid & read & ~read_last);
+  assign rest_pop  = ~first_valid & ((read & read_last) | finish_empty | park);
 
   // Read address
   // Back-to-back reads of one list take the next pointer straight from the macro output,
   // which is the held queue's critical path.
   assign next_pointer = m_bank ? macro_rdata[3][7:0] : macro_rdata[1][7:0];
   assign chain        = prev_read & prev_chain & (prev_slot == serve);
-  assign read_entry   = chain ? next_pointer : head[serve[SLOT_BITS-1:0]];
+  assign read_entry   = chain ? next_pointer : ((32'(serve_index) < SLOTS) ? head[serve_index] : '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -351,11 +379,14 @@ module pme_held_queue #(
   // ==========================================================================
 
   // Macro output, skid register and port register
+  // mmu_replay_ready reaches each data register through one select: the port register keeps
+  // its value or takes the older of skid and macro output, and the skid register keeps its
+  // value or takes the macro output, also when that output is not valid.
   assign m_header = m_bank ? macro_rdata[2] : macro_rdata[0];
   assign o_taken  = mmu_replay_valid & mmu_replay_ready;
   assign o_stay   = o_valid & ~o_taken;
-  assign m_to_s   = m_valid & (o_stay ^ s_valid);
-  assign m_stays  = m_valid & o_stay & s_valid;
+  assign s_stay   = s_valid & o_stay;
+  assign m_stays  = m_valid & s_stay;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -363,41 +394,33 @@ module pme_held_queue #(
       s_valid <= 1'b0;
       o_valid <= 1'b0;
       m_bank  <= 1'b0;
+      m_last  <= 1'b0;
+      s_last  <= 1'b0;
+      o_last  <= 1'b0;
     end else begin
       m_valid <= read | m_stays;
-      s_valid <= (o_stay & s_valid) | m_to_s;
-
-      if (!o_stay) begin
-        o_valid <= s_valid | m_valid;
-      end
+      s_valid <= s_stay | (m_valid & (s_valid | o_stay));
+      o_valid <= o_stay | s_valid | m_valid;
 
       if (read) begin
         m_bank <= read_entry[7];
+        m_last <= read_last;
       end
+
+      s_last <= s_stay ? s_last : m_last;
+      o_last <= o_stay ? o_last : (s_valid ? s_last : m_last);
     end
   end
 
   always_ff @(posedge clk) begin
     if (read) begin
-      m_last <= read_last;
       m_slot <= serve;
     end
 
-    if (m_to_s) begin
-      s_last   <= m_last;
-      s_slot   <= m_slot;
-      s_header <= m_header;
-    end
-
-    if (!o_stay && s_valid) begin
-      o_last   <= s_last;
-      o_slot   <= s_slot;
-      o_header <= s_header;
-    end else if (!o_stay) begin
-      o_last   <= m_last;
-      o_slot   <= m_slot;
-      o_header <= m_header;
-    end
+    s_slot   <= s_stay ? s_slot : m_slot;
+    s_header <= s_stay ? s_header : m_header;
+    o_slot   <= o_stay ? o_slot : (s_valid ? s_slot : m_slot);
+    o_header <= o_stay ? o_header : (s_valid ? s_header : m_header);
   end
 
   assign mmu_replay_valid  = o_valid & port_enable;

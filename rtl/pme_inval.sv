@@ -34,10 +34,13 @@ module pme_inval #(
 
   // Acknowledgements taken
   input  logic [SLOTS-1:0]       wait_inval,
+  input  logic [SLOTS-1:0]       wait_taken,
   input  logic [SLOTS-1:0]       wait_write,
   output logic                   inval_done,
+  output logic                   taken_done,
   output logic                   write_done,
   output logic [5:0]             ack_slot,
+  output logic [SLOTS-1:0]       ack_select,
   output logic                   abort_pending,
 
   // Dropped replies
@@ -55,31 +58,37 @@ module pme_inval #(
   localparam logic [1:0] ACK_INVAL = 2'd0;
   localparam logic [1:0] ACK_WRITE = 2'd1;
   localparam logic [1:0] ACK_ABORT = 2'd2;
+  localparam logic [1:0] ACK_TAKEN = 2'd3;
 
-  logic [SLOTS-1:0] pending;
-  logic             pending_any;
-  logic [5:0]       pending_slot;
-  logic             pick_write;
-  logic             pick_release;
+  logic [SLOTS-1:0]     pending;
+  logic                 pending_any;
+  logic [5:0]           pending_slot;
+  logic [SLOT_BITS-1:0] pending_index;
+  logic [SLOT_BITS-1:0] chosen_index;
+  logic                 pick_write;
+  logic                 pick_release;
 
-  logic             abort_send;
-  logic             chosen_valid;
-  logic [2:0]       chosen_kind;
-  logic [5:0]       chosen_slot;
-  logic             chosen_move;
-  logic             request_free;
-  logic [63:0]      payload;
-  logic             request_valid_q;
+  logic                 abort_send;
+  logic                 chosen_valid;
+  logic [2:0]           chosen_kind;
+  logic [5:0]           chosen_slot;
+  logic                 chosen_move;
+  logic                 request_free;
+  logic [63:0]          payload;
+  logic [25:0]          chosen_entry;
+  logic                 request_valid_q;
 
-  logic             ack_valid_q;
-  logic [6:0]       ack_tag_q;
-  logic [1:0]       ack_kind_q;
-  logic             ack_epoch_ok;
-  logic             slot_waits_inval;
-  logic             slot_waits_write;
-  logic             abort_done;
-  logic             ack_stale;
-  logic [32:0]      stale_sum;
+  logic                 ack_valid_q;
+  logic [6:0]           ack_tag_q;
+  logic [1:0]           ack_kind_q;
+  logic                 ack_epoch_ok;
+  logic                 slot_waits_inval;
+  logic                 slot_waits_taken;
+  logic                 slot_waits_write;
+  logic                 abort_done;
+  logic                 ack_stale;
+  logic [1:0]           stale_step;
+  logic [32:0]          stale_sum;
 
   // ==========================================================================
   // Requests
@@ -98,8 +107,11 @@ module pme_inval #(
     end
   end
 
-  assign pick_write   = request_write[pending_slot[SLOT_BITS-1:0]];
-  assign pick_release = request_release[pending_slot[SLOT_BITS-1:0]];
+  // Slot numbers at or above SLOTS are never pending or chosen; the guards keep every read
+  // inside the arrays when SLOTS is not a power of two.
+  assign pending_index = pending_slot[SLOT_BITS-1:0];
+  assign pick_write    = (32'(pending_index) < SLOTS) ? request_write[pending_index] : 1'b0;
+  assign pick_release  = (32'(pending_index) < SLOTS) ? request_release[pending_index] : 1'b0;
 
   // Chosen request
   // The abort goes first after a reset. A slot is granted only into an empty stage, so the
@@ -130,12 +142,22 @@ module pme_inval #(
   end
 
   // Request register
+  assign chosen_index = chosen_slot[SLOT_BITS-1:0];
+
   always_comb begin
-    case (chosen_kind)
-      KIND_WRITE:   payload = new_entry[chosen_slot[SLOT_BITS-1:0]];
-      KIND_ABORT:   payload = '0;
-      default:      payload = {28'd0, tag_page[chosen_slot[SLOT_BITS-1:0]]};
-    endcase
+    payload      = '0;
+    chosen_entry = '0;
+    if (32'(chosen_index) < SLOTS) begin
+      case (chosen_kind)
+        KIND_WRITE:   payload = new_entry[chosen_index];
+        KIND_ABORT:   payload = '0;
+        default:      payload = {28'd0, tag_page[chosen_index]};
+      endcase
+
+      if (chosen_kind != KIND_ABORT) begin
+        chosen_entry = entry_index[chosen_index];
+      end
+    end
   end
 
   assign mmu_req_valid = request_valid_q & port_enable;
@@ -152,7 +174,7 @@ module pme_inval #(
     if (chosen_move) begin
       mmu_req_data <= {payload,
                        28'd0,
-                       (chosen_kind == KIND_ABORT) ? 26'd0 : entry_index[chosen_slot[SLOT_BITS-1:0]],
+                       chosen_entry,
                        chosen_slot,
                        epoch,
                        chosen_kind};
@@ -164,6 +186,8 @@ module pme_inval #(
   // ==========================================================================
 
   // Pin registers
+  // The slot is also kept decoded, one bit a slot, so that the checks below are one gate
+  // level per slot; a slot number at or above SLOTS decodes to no slot.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ack_valid_q <= 1'b0;
@@ -175,19 +199,24 @@ module pme_inval #(
   always_ff @(posedge clk) begin
     ack_tag_q  <= mmu_ack_tag;
     ack_kind_q <= mmu_ack_kind;
+    for (int s = 0; s < SLOTS; s++) begin
+      ack_select[s] <= (mmu_ack_tag[5:0] == 6'(s));
+    end
   end
 
   // Checks
   assign ack_slot         = ack_tag_q[5:0];
   assign ack_epoch_ok     = (ack_tag_q[6] == epoch);
-  assign slot_waits_inval = (ack_slot < 6'(SLOTS)) & wait_inval[ack_slot[SLOT_BITS-1:0]];
-  assign slot_waits_write = (ack_slot < 6'(SLOTS)) & wait_write[ack_slot[SLOT_BITS-1:0]];
+  assign slot_waits_inval = |(wait_inval & ack_select);
+  assign slot_waits_taken = |(wait_taken & ack_select);
+  assign slot_waits_write = |(wait_write & ack_select);
 
   assign inval_done = ack_valid_q & ack_epoch_ok & (ack_kind_q == ACK_INVAL) & slot_waits_inval;
+  assign taken_done = ack_valid_q & ack_epoch_ok & (ack_kind_q == ACK_TAKEN) & slot_waits_taken;
   assign write_done = ack_valid_q & ack_epoch_ok & (ack_kind_q == ACK_WRITE) & slot_waits_write;
   assign abort_done = ack_valid_q & ack_epoch_ok & (ack_kind_q == ACK_ABORT) & abort_pending
                     & ~abort_send & (ack_slot == '0);
-  assign ack_stale  = ack_valid_q & ~inval_done & ~write_done & ~abort_done;
+  assign ack_stale  = ack_valid_q & ~inval_done & ~taken_done & ~write_done & ~abort_done;
 
   // Abort state
   always_ff @(posedge clk) begin
@@ -199,7 +228,17 @@ module pme_inval #(
   end
 
   // Dropped reply count, saturating
-  assign stale_sum = {1'b0, stale_count} + 33'(ack_stale) + 33'(tier_stale);
+  // The drops of a cycle are counted one cycle later, which keeps the acknowledgement checks
+  // and the 32-bit sum in separate cycles.
+  assign stale_sum = {1'b0, stale_count} + 33'(stale_step);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stale_step <= '0;
+    end else begin
+      stale_step <= 2'(ack_stale) + 2'(tier_stale);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

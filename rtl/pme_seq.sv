@@ -21,8 +21,8 @@ module pme_seq #(
   output logic [35:0]            tag_write_page,
   output logic [SLOTS-1:0]       tag_activate,
   input  logic [SLOTS-1:0][35:0] tag_page,
-  input  logic [2:0]             miss_count,
-  input  logic                   miss_leave,
+  input  logic [2:0]             misses_inside,
+  input  logic                   miss_left,
 
   // Drain
   output logic                   acc_out_drain_valid,
@@ -35,10 +35,12 @@ module pme_seq #(
   input  logic                   grant_valid,
   input  logic [5:0]             grant_slot,
   output logic [SLOTS-1:0]       wait_inval,
+  output logic [SLOTS-1:0]       wait_taken,
   output logic [SLOTS-1:0]       wait_write,
   input  logic                   inval_done,
+  input  logic                   taken_done,
   input  logic                   write_done,
-  input  logic [5:0]             ack_slot,
+  input  logic [SLOTS-1:0]       ack_select,
   output logic [SLOTS-1:0][25:0] entry_index,
   output logic [SLOTS-1:0][63:0] new_entry,
 
@@ -55,6 +57,7 @@ module pme_seq #(
   input  logic [5:0]             done_slot,
 
   // Held queue
+  output logic [SLOTS-1:0]       old_taken,
   input  logic                   end_valid,
   input  logic [5:0]             end_slot,
   input  logic                   empty_valid,
@@ -83,36 +86,40 @@ module pme_seq #(
     RELEASE_REQUEST
   } phase_t;
 
-  phase_t [SLOTS-1:0]  phase;
-  logic [SLOTS-1:0]    source_tier;
-  logic [SLOTS-1:0]    destination_tier;
+  phase_t [SLOTS-1:0]    phase;
+  logic [SLOTS-1:0]      source_tier;
+  logic [SLOTS-1:0]      destination_tier;
   logic [SLOTS-1:0][2:0] drain_left;
+  logic [SLOTS-1:0]      counting;
 
-  logic [SLOTS-1:0]    slot_free;
-  logic [5:0]          lowest_free;
-  logic                pop_slot_ok;
-  logic [5:0]          pop_slot;
-  logic                popped;
-  logic                pop;
+  logic [SLOTS-1:0]     slot_free;
+  logic [5:0]           lowest_free;
+  logic                 pop_slot_ok;
+  logic [5:0]           pop_slot;
+  logic [SLOTS-1:0]     pop_select;
+  logic                 popped;
+  logic                 pop;
 
-  logic                activate_valid;
-  logic [5:0]          activate_slot;
-  logic [5:0]          lead_effective;
-  logic [5:0]          window;
-  logic                activate;
+  logic                 activate_valid;
+  logic [5:0]           activate_slot;
+  logic [5:0]           lead_effective;
+  logic [5:0]           window;
+  logic                 activate;
 
-  logic                start_head_valid;
-  logic [5:0]          start_head_slot;
-  logic                start_load;
-  logic                start_taken;
+  logic                 start_head_valid;
+  logic [5:0]           start_head_slot;
+  logic [SLOT_BITS-1:0] start_index;
+  logic                 start_load;
+  logic                 start_taken;
 
-  logic [SLOTS-1:0]    drain_candidate;
-  logic                drain_valid_q;
-  logic                drain_raise;
-  logic                drain_taken;
+  logic [SLOTS-1:0]     drain_candidate;
+  logic                 drain_valid_q;
+  logic                 drain_raise;
+  logic                 drain_taken;
 
-  logic [SLOTS-1:0]    release_granted;
-  logic [5:0]          free_total;
+  logic [SLOTS-1:0]     release_granted;
+  logic [5:0]           free_total;
+  logic [1:0]           pages_step;
 
   // ==========================================================================
   // Descriptor pop
@@ -120,7 +127,8 @@ module pme_seq #(
 
   // Free slot
   // The free slot is found one cycle ahead, so a pop is followed by one cycle without a pop
-  // while the search sees the slot just taken.
+  // while the search sees the slot just taken. It is kept as a number and as one bit a slot,
+  // so that the slot's writes need no decoder behind the register.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       slot_free[s] = (phase[s] == FREE);
@@ -140,10 +148,12 @@ module pme_seq #(
     if (!rst_n) begin
       pop_slot_ok <= 1'b0;
       pop_slot    <= '0;
+      pop_select  <= '0;
       popped      <= 1'b0;
     end else begin
       pop_slot_ok <= |slot_free;
       pop_slot    <= lowest_free;
+      pop_select  <= slot_free & ~(slot_free - 1'b1);
       popped      <= pop;
     end
   end
@@ -158,7 +168,7 @@ module pme_seq #(
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      if (pop && pop_slot == 6'(s)) begin
+      if (pop && pop_select[s]) begin
         source_tier[s]      <= pop_data[36];
         destination_tier[s] <= pop_data[37];
         entry_index[s]      <= pop_data[63:38];
@@ -171,16 +181,18 @@ module pme_seq #(
   // Block window
   // ==========================================================================
 
-  pme_slot_fifo #(
+  pme_queue #(
+    .WIDTH (6),
     .DEPTH (SLOTS)
   ) activate_queue (
     .clk        (clk),
     .rst_n      (rst_n),
     .push       (pop),
-    .push_slot  (pop_slot),
+    .push_data  (pop_slot),
     .pop        (activate),
     .head_valid (activate_valid),
-    .head_slot  (activate_slot)
+    .head_data  (activate_slot),
+    .stored     ()
   );
 
   assign lead_effective = (lead == '0) ? 6'd1 : lead;
@@ -206,14 +218,26 @@ module pme_seq #(
   // ==========================================================================
 
   // Misses compared before the tag went active
-  // The count is taken in the cycle after activation, when the last access compared against
-  // the inactive tag has reached the result register. Misses leave in order, so the count
-  // only has to run down.
+  // The count is the misses inside after the edge that ends the cycle after activation, when
+  // the last access compared against the inactive tag has reached the result register. The
+  // fence gives it and each miss that leaves one cycle late, which keeps acc_out_ready away
+  // from these counters; the count then runs down one cycle late, which only delays the
+  // drain. Misses leave in order, so the count only has to run down.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      counting <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        counting[s] <= (phase[s] == SNAPSHOT);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      if (phase[s] == SNAPSHOT) begin
-        drain_left[s] <= miss_count - 3'(miss_leave);
-      end else if (drain_left[s] != '0 && miss_leave) begin
+      if (counting[s]) begin
+        drain_left[s] <= misses_inside;
+      end else if (drain_left[s] != '0 && miss_left) begin
         drain_left[s] <= drain_left[s] - 3'd1;
       end
     end
@@ -244,19 +268,25 @@ module pme_seq #(
   // Copy start
   // ==========================================================================
 
-  pme_slot_fifo #(
+  pme_queue #(
+    .WIDTH (6),
     .DEPTH (SLOTS)
   ) start_queue (
     .clk        (clk),
     .rst_n      (rst_n),
     .push       (activate),
-    .push_slot  (activate_slot),
+    .push_data  (activate_slot),
     .pop        (start_load),
     .head_valid (start_head_valid),
-    .head_slot  (start_head_slot)
+    .head_data  (start_head_slot),
+    .stored     ()
   );
 
-  assign start_load  = start_head_valid & (phase[start_head_slot[SLOT_BITS-1:0]] == DRAINED) & ~start_valid;
+  // Slot numbers in the queue are below SLOTS; the guards keep every read inside the arrays
+  // when SLOTS is not a power of two.
+  assign start_index = start_head_slot[SLOT_BITS-1:0];
+  assign start_load  = start_head_valid & ~start_valid
+                     & ((32'(start_index) < SLOTS) ? (phase[start_index] == DRAINED) : 1'b0);
   assign start_taken = start_valid & start_ready;
 
   always_ff @(posedge clk) begin
@@ -272,10 +302,10 @@ module pme_seq #(
   always_ff @(posedge clk) begin
     if (start_load) begin
       start_slot     <= start_head_slot;
-      start_src_page <= tag_page[start_head_slot[SLOT_BITS-1:0]];
-      start_src_tier <= source_tier[start_head_slot[SLOT_BITS-1:0]];
-      start_dst_page <= new_entry[start_head_slot[SLOT_BITS-1:0]][51:16];
-      start_dst_tier <= destination_tier[start_head_slot[SLOT_BITS-1:0]];
+      start_src_page <= (32'(start_index) < SLOTS) ? tag_page[start_index] : '0;
+      start_src_tier <= (32'(start_index) < SLOTS) ? source_tier[start_index] : 1'b0;
+      start_dst_page <= (32'(start_index) < SLOTS) ? new_entry[start_index][51:16] : '0;
+      start_dst_tier <= (32'(start_index) < SLOTS) ? destination_tier[start_index] : 1'b0;
     end
   end
 
@@ -290,6 +320,8 @@ module pme_seq #(
       request_release[s] = (phase[s] == RELEASE_REQUEST);
       wait_inval[s]      = (phase[s] == INVAL_WAIT);
       wait_write[s]      = (phase[s] == WRITE_WAIT);
+      wait_taken[s]      = ~old_taken[s] & (phase[s] inside {INVAL_WAIT, INVAL_DONE, DRAINING, DRAINED,
+                                                             COPYING, WRITE_REQUEST, WRITE_WAIT, REPLAY});
       release_granted[s] = request_release[s] & grant_valid & (grant_slot == 6'(s));
     end
   end
@@ -301,7 +333,7 @@ module pme_seq #(
       for (int s = 0; s < SLOTS; s++) begin
         case (phase[s])
           FREE: begin
-            if (pop && pop_slot == 6'(s)) phase[s] <= QUEUED;
+            if (pop && pop_select[s]) phase[s] <= QUEUED;
           end
 
           QUEUED: begin
@@ -317,7 +349,7 @@ module pme_seq #(
           end
 
           INVAL_WAIT: begin
-            if (inval_done && ack_slot == 6'(s)) phase[s] <= INVAL_DONE;
+            if (inval_done && ack_select[s]) phase[s] <= INVAL_DONE;
           end
 
           INVAL_DONE: begin
@@ -341,7 +373,7 @@ module pme_seq #(
           end
 
           WRITE_WAIT: begin
-            if (write_done && ack_slot == 6'(s)) phase[s] <= REPLAY;
+            if (write_done && ack_select[s]) phase[s] <= REPLAY;
           end
 
           REPLAY: begin
@@ -364,6 +396,23 @@ module pme_seq #(
     end
   end
 
+  // Old translations taken
+  // The second invalidate acknowledgement may come before or after the release; the page
+  // ends only once it has come.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      old_taken <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (pop && pop_select[s]) begin
+          old_taken[s] <= 1'b0;
+        end else if (taken_done && ack_select[s]) begin
+          old_taken[s] <= 1'b1;
+        end
+      end
+    end
+  end
+
   // ==========================================================================
   // Status
   // ==========================================================================
@@ -377,10 +426,12 @@ module pme_seq #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      pages_step <= '0;
       pages_done <= '0;
       free_slots <= 6'(SLOTS);
     end else begin
-      pages_done <= pages_done + 32'(end_valid) + 32'(|release_granted);
+      pages_step <= 2'(end_valid) + 2'(|release_granted);
+      pages_done <= pages_done + 32'(pages_step);
       free_slots <= free_total;
     end
   end
