@@ -3,7 +3,7 @@
 // ============================================================================
 
 module pme #(
-  parameter int SLOTS = 32
+  parameter int SLOTS = 33
 ) (
   // Clocks and resets
   input  logic         core_clk,
