@@ -1,0 +1,146 @@
+# ============================================================================
+# Makefile : synthesis, layout to GDS, hand-off views and sign-off
+# ============================================================================
+
+include tools/tools.mk
+include tools/pnr.mk
+-include model/model.mk
+
+BUILD      := build/pme
+NETLIST    ?= $(SYNTH_NETLIST)
+FLOW_SDC   ?= constraints/flow.sdc
+OPENROAD   ?= openroad
+PYTHON     ?= python3
+KLAYOUT_PY ?= $(PYTHON_EXE)
+ECO        ?= 0
+ROUTED     := $(if $(filter 1,$(ECO)),eco,route_detail)
+export NETLIST FLOW_SDC ROUTED
+
+STAGES      := floorplan scan_swap pdn place_global scan_stitch place_detail cts route_global route_detail eco fill final
+COMMON      := flow/settings.tcl flow/load.tcl
+CONSTRAINTS := $(wildcard constraints/*.sdc) $(FLOW_SDC)
+CORNERS     := slow fast
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+floorplan_INPUTS    := flow/floorplan.tcl $(NETLIST)
+scan_swap_INPUTS    := flow/scan_swap.tcl $(BUILD)/floorplan/pme.odb
+pdn_INPUTS          := flow/pdn.tcl $(BUILD)/scan_swap/pme.odb
+place_global_INPUTS := flow/place_global.tcl $(BUILD)/pdn/pme.odb $(CONSTRAINTS)
+scan_stitch_INPUTS  := flow/scan_stitch.tcl $(BUILD)/place_global/pme.odb $(BUILD)/scan_swap/scan_swap.rpt
+place_detail_INPUTS := flow/place_detail.tcl $(BUILD)/scan_stitch/pme.odb $(CONSTRAINTS)
+cts_INPUTS          := flow/cts.tcl $(BUILD)/place_detail/pme.odb $(CONSTRAINTS)
+route_global_INPUTS := flow/route_global.tcl $(BUILD)/cts/pme.odb $(CONSTRAINTS)
+route_detail_INPUTS := flow/route_detail.tcl $(BUILD)/route_global/pme.odb $(CONSTRAINTS)
+eco_INPUTS          := flow/eco.tcl $(BUILD)/route_detail/pme.odb $(CONSTRAINTS)
+fill_INPUTS         := flow/fill.tcl $(BUILD)/$(ROUTED)/pme.odb
+final_INPUTS        := flow/final.tcl $(BUILD)/fill/pme.odb
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+# A stage reruns when the content of its inputs changes: the stamp holds their
+# hashes and is rewritten only when one differs, so its date moves only then.
+.SECONDEXPANSION:
+.DELETE_ON_ERROR:
+.PRECIOUS: $(BUILD)/%/inputs.sha $(BUILD)/%/pme.odb
+.PHONY: FORCE place route gds views eco signoff picture timing check_floorplan check_floorplan_fault $(STAGES)
+
+$(BUILD)/%/inputs.sha: $$($$*_INPUTS) $(COMMON) FORCE
+	@mkdir -p $(@D)
+	@{ echo '$(PNR) $(PNR_FLAGS) $(NETLIST) $(FLOW_SDC)'; sha256sum $(COMMON) $($*_INPUTS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/%/pme.odb: $(BUILD)/%/inputs.sha
+	$(PNR) $(PNR_FLAGS) flow/$*.tcl > $(BUILD)/$*/run.log 2>&1 || { tail -5 $(BUILD)/$*/run.log; exit 1; }
+
+$(BUILD)/scan_swap/scan_swap.rpt: $(BUILD)/scan_swap/pme.odb ;
+
+$(BUILD)/place/pme.def $(BUILD)/place/pme.v: $(BUILD)/place_detail/pme.odb ;
+
+$(STAGES): %: $(BUILD)/%/pme.odb
+
+place: place_detail
+
+route: route_detail
+
+$(BUILD)/final/pme.def $(BUILD)/final/pme.v $(BUILD)/final/pme.spef: $(BUILD)/final/pme.odb ;
+
+# ----------------------------------------------------------------------------
+# Placed timing by mode, at the slow corner
+# ----------------------------------------------------------------------------
+MODES := func bist shift
+
+$(BUILD)/place/timing_%.rpt: $(BUILD)/place_detail/pme.odb
+	MODE=$* $(PNR) $(PNR_FLAGS) flow/timing.tcl > $(BUILD)/place/timing_$*.log 2>&1 || { tail -5 $(BUILD)/place/timing_$*.log; exit 1; }
+
+timing: $(foreach mode,$(MODES),$(BUILD)/place/timing_$(mode).rpt)
+
+# ----------------------------------------------------------------------------
+# Picture of the placed design
+# ----------------------------------------------------------------------------
+picture: runs/pme_placed.png
+
+runs/pme_placed.png: $(BUILD)/place/pme.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
+	cp $(BUILD)/place/pme.png $@
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets of the placed design
+# ----------------------------------------------------------------------------
+check_floorplan: $(BUILD)/place/pme.def
+	$(PYTHON) tests/check_floorplan.py --build $(BUILD)
+
+# The fault case moves one tier A pin to the north edge: the check must fail on it
+check_floorplan_fault: $(BUILD)/place/pme.def
+	@if $(PYTHON) tests/check_floorplan.py --build $(BUILD) --case tests/cases/pin_side_fault.json > $(BUILD)/place/check_fault.log 2>&1; then \
+		echo "check_floorplan passed a design with a wrong pin side"; exit 1; \
+	fi
+	@grep -q "FAIL pin side" $(BUILD)/place/check_fault.log || { cat $(BUILD)/place/check_fault.log; exit 1; }
+	@echo "check_floorplan failed on the fault case, as it must"
+
+# ----------------------------------------------------------------------------
+# Routed timing by corner, each in a session of its own
+# ----------------------------------------------------------------------------
+$(BUILD)/final/slack_%.rpt: $(BUILD)/final/pme.odb $(BUILD)/final/pme.spef flow/final_timing.tcl $(COMMON) $(CONSTRAINTS)
+	CORNER=$* $(PNR) $(PNR_FLAGS) flow/final_timing.tcl > $(BUILD)/final/timing_$*.log 2>&1 || { tail -5 $(BUILD)/final/timing_$*.log; exit 1; }
+
+final: $(foreach corner,$(CORNERS),$(BUILD)/final/slack_$(corner).rpt) $(BUILD)/final/pme.gds
+
+# ----------------------------------------------------------------------------
+# GDS: the routed DEF with the cells' layouts
+# ----------------------------------------------------------------------------
+$(BUILD)/final/pme.gds: $(BUILD)/final/pme.def flow/gds.py
+	$(KLAYOUT_PY) flow/gds.py --def $< --out $@ > $(BUILD)/final/gds.log 2>&1 || { tail -5 $(BUILD)/final/gds.log; exit 1; }
+
+gds: $(BUILD)/final/pme.gds
+
+# ----------------------------------------------------------------------------
+# Hand-off views: abstract and timing models, one session a corner
+# ----------------------------------------------------------------------------
+$(BUILD)/views/pme_%.lib: $(BUILD)/final/pme.odb $(BUILD)/final/pme.spef flow/views.tcl $(COMMON) $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	CORNER=$* $(PNR) $(PNR_FLAGS) flow/views.tcl > $(BUILD)/views/views_$*.log 2>&1 || { tail -5 $(BUILD)/views/views_$*.log; exit 1; }
+
+$(BUILD)/views/pme.lef: $(BUILD)/views/pme_slow.lib ;
+
+views: $(BUILD)/views/pme.lef $(foreach corner,$(CORNERS),$(BUILD)/views/pme_$(corner).lib)
+
+# ----------------------------------------------------------------------------
+# Timing ECO on the routed design, then fill, outputs and views again
+# ----------------------------------------------------------------------------
+eco:
+	$(MAKE) final views ECO=1
+
+# ----------------------------------------------------------------------------
+# Sign-off: everything from the netlist to GDS, the sign-off run, own checks
+# ----------------------------------------------------------------------------
+SIGNOFF        ?= signoff
+SIGNOFF_CONFIG ?= signoff/pme.toml
+PROJECT_CHECKS ?= check_floorplan check_floorplan_fault
+
+signoff: final views $(PROJECT_CHECKS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+
+-include tests/checks.mk
