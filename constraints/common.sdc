@@ -19,8 +19,7 @@ foreach macro {fakeregfile_128x64 fakeram_256x64} {
 }
 
 # Drive and load at the pins
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-set_load 5 [all_outputs]
+source constraints/drive.sdc
 
 # Asynchronous resets
 # Each reset pin changes at any time and feeds only the first stage of its domain's two-flop synchronizer.

@@ -3,12 +3,12 @@
 # ============================================================================
 
 # The test pins are left free, so that the BIST collar paths are built for 900 MHz and scan shift paths
-# get hold repair. The files of each mode hold the test pins by case analysis for sign-off.
+# get hold repair at the core clock. The files of each mode hold the test pins by case analysis.
 source constraints/clocks.sdc
 source constraints/common.sdc
 source constraints/ports.sdc
 
-# Static test pins
-# The test pins hold one value through each mode and change only between modes, so their own paths never
-# switch at speed. The mode files hold them by case analysis instead.
-set_false_path -from [get_ports {test_mode scan_en bist_mode}]
+# Reset arrival for the layout checks
+# The layout tool counts an endpoint as constrained only when its start point has an arrival, so the reset
+# pins get a zero input delay here. The maximum delay of common.sdc still sets their required time.
+set_input_delay 0 -clock core_clk [get_ports {core_rst_n axi_rst_n}]

@@ -7,7 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/pme/synth/pme.v"
-def   = "build/pme/place/pme.def"
+def   = "build/pme/final/pme.def"
+gds   = "build/pme/final/pme.gds"
 
 # SRAM macros, with the project's behavioural models
 [[macro]]

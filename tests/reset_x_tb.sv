@@ -14,7 +14,7 @@ module reset_x_tb;
   localparam int  CHECK_FROM    = 8;
 
   localparam int  AFTER_RELEASE = 120;
-  localparam int  OUTPUTS       = 34;
+  localparam int  OUTPUTS       = 18;
 
   logic clock     = 1'b0;
   logic reset_n   = 1'b0;
@@ -122,19 +122,19 @@ module reset_x_tb;
     .bist_fail           (bist_fail)
   );
 
+  // Control outputs
+  // The scan outputs are left out: they carry the last flop of each chain, which is data in the functional
+  // mode and is checked in shift mode by the scan shift simulation.
   wire [OUTPUTS-1:0] control = {
     acc_in_ready, acc_out_valid, acc_out_drain_valid, mmu_req_valid, mmu_replay_valid, mmu_replay_last,
     tiera_cmd_valid, tiera_rdata_ready, tierb_cmd_valid, tierb_rdata_ready, desc_ready, s_axi_awready,
-    s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, bist_done, bist_fail, scan_out
+    s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, bist_done, bist_fail
   };
 
   string names [OUTPUTS] = '{
     "acc_in_ready", "acc_out_valid", "acc_out_drain_valid", "mmu_req_valid", "mmu_replay_valid", "mmu_replay_last",
     "tiera_cmd_valid", "tiera_rdata_ready", "tierb_cmd_valid", "tierb_rdata_ready", "desc_ready", "s_axi_awready",
-    "s_axi_wready", "s_axi_bvalid", "s_axi_arready", "s_axi_rvalid", "bist_done", "bist_fail",
-    "scan_out[15]", "scan_out[14]", "scan_out[13]", "scan_out[12]", "scan_out[11]", "scan_out[10]", "scan_out[9]",
-    "scan_out[8]", "scan_out[7]", "scan_out[6]", "scan_out[5]", "scan_out[4]", "scan_out[3]", "scan_out[2]",
-    "scan_out[1]", "scan_out[0]"
+    "s_axi_wready", "s_axi_bvalid", "s_axi_arready", "s_axi_rvalid", "bist_done", "bist_fail"
   };
 
   // Abort acknowledgement, one cycle after the request is taken
