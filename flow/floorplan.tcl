@@ -229,14 +229,31 @@ place_at [lindex $desc_macros 0] $desc_x [expr {$core_mid_y - $desc_gap / 2.0 - 
 place_at [lindex $desc_macros 1] $desc_x [expr {$core_mid_y + $desc_gap / 2.0}] R0
 
 # Copy buffer: column k holds macro k, pairs face each other across the column
-# boundary and meet back to back at their halos, and the field is centred
-set column_width [expr {$rf_width + $copy_channel / 2.0 + $halo}]
-set space_x0 [expr {$held_x1 + $halo + $fence_gap}]
-set space_x1 [expr {$desc_x - $halo - $fence_gap}]
+# boundary, neighbouring pairs abut back to back, and the field is centred
+# Back to back the macros have no pins, so they need no halo between them; a halo
+# there would leave rows too narrow for a power strap pair.
+set column_width [expr {$copy_pair_pitch / 2.0}]
+if {$column_width < $rf_width + $copy_channel / 2.0 + $site_width} {
+  fail "copy pair pitch $copy_pair_pitch um leaves the macros no room"
+}
+set space_x0 [expr {$held_x1 + 2 * $halo + $fence_gap}]
+set space_x1 [expr {$desc_x - 2 * $halo - $fence_gap}]
 if {$space_x1 - $space_x0 < 8 * $column_width} {
   fail "copy buffer needs [expr {8 * $column_width}] um between the held and descriptor queues, has [expr {$space_x1 - $space_x0}]"
 }
 set field_x0 [snap [expr {($space_x0 + $space_x1) / 2.0 - 4 * $column_width}] $core_x0 $site_width]
+
+# The M5 straps over the macros follow one pitch from the core's edge. A strap
+# that lands close inside a pin edge blocks the router's access to the pins, so
+# the field moves until the first strap stands macro_m5_clearance inside the
+# pin edge of every macro: the pair pitch is a whole number of strap pitches.
+set first_pin_edge [expr {$field_x0 + $column_width + $copy_channel / 2.0}]
+set phase [expr {fmod($first_pin_edge - $core_x0 - $macro_m5_offset, $macro_m5_pitch)}]
+set shift [expr {fmod($macro_m5_pitch - $macro_m5_clearance - $phase + 2 * $macro_m5_pitch, $macro_m5_pitch)}]
+if {$shift > $macro_m5_pitch / 2.0} {
+  set shift [expr {$shift - $macro_m5_pitch}]
+}
+set field_x0 [snap [expr {$field_x0 + $shift}] $core_x0 $site_width]
 set copy_y [expr {$core_mid_y - $rf_height / 2.0}]
 for {set pair 0} {$pair < 4} {incr pair} {
   set boundary [expr {$field_x0 + (2 * $pair + 1) * $column_width}]

@@ -67,6 +67,24 @@ foreach x $regular {
     lappend straps $x
   }
 }
+
+# A pair centred over every macro, so that its M8 straps reach M9; a regular
+# pair that merely crosses a macro left its M8 cut off in this floorplan
+foreach inst [[block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [snap [expr {([um [$box xMin]] + [um [$box xMax]] - $pair) / 2.0}] $core_x0 $site_width]
+  set kept {}
+  foreach y $straps {
+    if {abs($x - $y) >= $pair + 2 * $m9_gap} {
+      lappend kept $y
+    }
+  }
+  set straps [concat $kept [list $x]]
+}
+
 foreach x [lsort -real $straps] {
   add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_gap -pitch [expr {$core_x1 - $core_x0}] \
     -offset [expr {$x - $core_x0}] -number_of_straps 1

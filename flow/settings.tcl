@@ -53,9 +53,11 @@ set utilization       0.56
 set aspect_ratio      1.2
 set margin_y          1.080
 set margin_x          1.296
-set growth_repair     0.10
-set growth_tree       0.04
-set hold_per_input    5
+# Growth after synthesis, from the first routed run: scan, ports and taps added 1,194 um2 and repair, tree
+# and hold buffers another 680 um2 on 6,681 um2 of synthesized cells.
+set growth_repair     0.03
+set growth_tree       0.02
+set hold_per_input    2
 set hold_buffer       BUFx2_ASAP7_75t_R
 set tap_distance      25.0
 
@@ -64,6 +66,8 @@ set tap_distance      25.0
 # ----------------------------------------------------------------------------
 set halo              2.0
 set copy_channel      8.0
+# Twelve M5 macro strap pitches, so every pair sees the straps at one phase
+set copy_pair_pitch   25.92
 set copy_trace_depth  8
 set copy_ports        {tiera_rdata_data* tierb_rdata_data*}
 set copy_bits         64
@@ -104,6 +108,7 @@ set m9_offset         2.00
 set macro_m5_width    0.120
 set macro_m5_pitch    2.160
 set macro_m5_offset   1.080
+set macro_m5_clearance 1.400
 set macro_m8_width    1.600
 set macro_m8_pitch    8.000
 set macro_m8_offset   1.000
