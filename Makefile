@@ -138,9 +138,26 @@ eco:
 # ----------------------------------------------------------------------------
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG ?= signoff/pme.toml
-PROJECT_CHECKS ?= check_floorplan check_floorplan_fault
+SIGNOFF_CORES  ?= 8
+PROJECT_CHECKS ?= check_floorplan check_floorplan_fault own-checks own-checks-faults
 
 signoff: final views $(PROJECT_CHECKS)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+
+# ----------------------------------------------------------------------------
+# Continuous integration: bench, coverage and mutants on the RTL, the flow to
+# detailed placement with its checks, equivalence of that netlist, and the
+# early sign-off of its constraints and taps
+# ----------------------------------------------------------------------------
+.PHONY: ci ci-function ci-layout ci-early
+ci: ci-function ci-layout ci-early eqcheck-place
+
+ci-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+
+ci-layout: place check_floorplan check_floorplan_fault
+
+ci-early: place
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(BUILD)/place/pme.def --out build/signoff/ci-early
 
 -include tests/checks.mk

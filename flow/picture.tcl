@@ -11,4 +11,4 @@ foreach cell $macro_cells {
   read_lef $platform_dir/lef/$cell.lef
 }
 read_def $build_dir/place/$design.def
-save_image -resolution 0.1 $build_dir/place/$design.png
+save_image -resolution 0.25 $build_dir/place/$design.png

@@ -51,3 +51,19 @@ scheme = "other"
 from   = ["core_rst_n", "axi_rst_n"]
 modes  = ["shift"]
 reason = "in scan shift every flop behind the synchronizers loads its scan input; the synchronizers are not scanned and no chain ends on a first stage"
+
+# Netlist structure
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp", "s_axi_rresp"]
+reason = "the register block answers every transfer with OKAY (interface specification, section 9)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the registers are 32-bit words, so the byte offset within a word is not decoded"
+
+[[allow]]
+what   = "unread_input"
+names  = ["tiera_wdone_tag[0]", "tiera_wdone_tag[1]", "tiera_wdone_tag[2]", "tiera_wdone_tag[3]", "tiera_wdone_tag[4]", "tiera_wdone_tag[5]", "tiera_wdone_tag[6]", "tierb_wdone_tag[0]", "tierb_wdone_tag[1]", "tierb_wdone_tag[2]", "tierb_wdone_tag[3]", "tierb_wdone_tag[4]", "tierb_wdone_tag[5]", "tierb_wdone_tag[6]"]
+reason = "write completions return in write order on each tier (interface specification, section 7), so the copy engine counts them and reads only the epoch bit of their tag"
