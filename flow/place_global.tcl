@@ -40,6 +40,21 @@ foreach bterm [[block] getBTerms] {
   insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name ${name}_port_buffer
 }
 
+# Timing repair would otherwise take a port buffer out where it adds delay, and
+# every port that switches keeps one. The clock's net is left to the tree, and
+# the scan ports to the stitching, which holds them the same way.
+foreach bterm [[block] getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || $name in $clock_ports} {
+    continue
+  }
+  if {$name eq $scan_enable || [string match ${scan_in_bus}* $name] || [string match ${scan_out_bus}* $name]} {
+    continue
+  }
+  set_dont_touch [get_nets [$net getName]]
+}
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------

@@ -238,6 +238,14 @@ for {set index 0} {$index < $scan_chains} {incr index} {
 }
 global_connect
 
+# Port buffers of the scan ports stay, as the other ports' do
+foreach bterm [[block] getBTerms] {
+  set name [$bterm getName]
+  if {$name eq $scan_enable || [string match ${scan_in_bus}* $name] || [string match ${scan_out_bus}* $name]} {
+    [$bterm getNet] setDoNotTouch 1
+  }
+}
+
 set report [open $folder/scan_stitch.rpt w]
 puts $report [format "%-24s %8d" "scan flops" [llength $flops]]
 puts $report [format "%-24s %8d" "chains" $scan_chains]

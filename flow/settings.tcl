@@ -51,6 +51,9 @@ set sdc_modes         {func constraints/func.sdc bist constraints/bist.sdc shift
 # ----------------------------------------------------------------------------
 set utilization       0.56
 set aspect_ratio      1.2
+# Outline frozen at RTL freeze: 526 rows give the core of 170.424 by 142.020 um in which the routed design of
+# run R03 fills 56%. Zero sizes the core from the estimate below instead.
+set frozen_rows       526
 set margin_y          1.080
 set margin_x          1.296
 # Growth after synthesis, from the first routed run: scan, ports and taps added 1,194 um2 and repair, tree
