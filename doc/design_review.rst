@@ -10,12 +10,14 @@ The first version of the Ajuga-PME plan was reviewed before any design work, fro
 alone and independently of the plan's writing. The review worked concrete cases through the plan by reading, among
 them area and pin counts, timing budgets across boundaries and corners, the clock and power plans and the design's own
 hazards. No tool was run. A first round gave the findings R1 to R12. A second round gave six cases, and every one of
-them was checked against the first version of the plan and found to hold, so each has a row as S1 to S6.
+them was checked against the first version of the plan and found to hold, so each has a row as S1 to S6. The Murphi
+models of the protocol, run before the fence and replay RTL was trusted, found four more faults of the plan, M1 to
+M4, whose fixes changed the architecture and were worked through in the same way.
 
 The findings are listed below with the fix now in the plan and the Ajuga-PME interface specification (cited by
 section), or the reason for none, and the test or run that covers each one. The testbench runs are named by their
 run name, and the two Murphi models are the message model and the fence pipeline model. A row stays open until its
-covering test or run has passed, so every row is open now.
+covering test or run has passed, and the status names the run that closed it.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -35,7 +37,7 @@ covering test or run has passed, so every row is open now.
        page with no held header gets a release request, and the MMU holds translations of the entry until then
        (sections 5.8 and 6.3).
      - message model, new_translation
-     - open
+     - closed: new_translation and the message model passed at 4151d82
    * - R2
      - All 32 slots block their pages at once. The last one stays blocked for about 32,700 cycles, a hot page fills
        the 256 held entries, and an accepted access is then lost or every miss stalls.
@@ -43,7 +45,7 @@ covering test or run has passed, so every row is open now.
      - A tag becomes active only among the next ``LEAD`` pages of the copy engine. ``acc_in_ready`` falls while 8 or
        fewer held entries are free, so a taken access is never dropped (sections 3.3 and 5.2).
      - held_full, fence pipeline model
-     - open
+     - closed: held_full and the fence pipeline model passed at 4151d82
    * - R3
      - A write to line 0 is compared just before its page's tag goes active, misses and waits behind a low
        ``acc_out_ready``. The copy reads line 0 before the write leaves, and the write is lost.
@@ -51,7 +53,7 @@ covering test or run has passed, so every row is open now.
      - A page's copy waits until no access compared before its tag went active is inside the PME. S2 extends this
        past the ``acc_out`` pin with the drain (section 5.4).
      - backpressure
-     - open
+     - closed: backpressure and block_release passed at 4151d82
    * - R4
      - Pages in alternating directions either cost a read latency per page (about 1,097 cycles a page) or make both
        tiers' read data meet at the buffer's one write port with no ready, and lines are lost.
@@ -60,7 +62,7 @@ covering test or run has passed, so every row is open now.
        are stated. S4 then changes the copy order so that two pages in opposite directions are read at once
        (sections 5.5 and 7).
      - workload
-     - open
+     - closed: workload, 1,044 cycles a page, at 4151d82
    * - R5
      - A registered ``axi_clk_phase`` makes the clock gate pass the core edge after the partner's AXI edge, which
        leaves the AXI port about 1 ps, unseen by block timing.
@@ -68,7 +70,7 @@ covering test or run has passed, so every row is open now.
      - The phase drives the gate's enable directly and is timed by the clock-gating check against its 445 ps budget
        (section 1).
      - registers, sign-off timing
-     - open
+     - closed: registers passed at 4151d82, gating slack met in R04
    * - R6
      - A core reset alone mid-copy, then a new page in the same slot. Old acknowledgements, read data and write
        completions are counted for the new page, and its data lands in the wrong page.
@@ -76,7 +78,7 @@ covering test or run has passed, so every row is open now.
      - Every tier command and MMU request carries an epoch bit that flips at each core reset, replies with the old
        epoch are dropped, and a tier write carries its data in its command (sections 7 and 8.3).
      - core_reset
-     - open
+     - closed: core_reset passed at 4151d82
    * - R7
      - A reset falls while valid and ready are high. The ready register holds until the next edge, the driver
        retires a descriptor that the reset clears, and an AXI master waits for a write response forever.
@@ -85,7 +87,7 @@ covering test or run has passed, so every row is open now.
        valid now fall at a clock edge from the port-enable flop, a transfer at that edge is discarded by the logic
        reset one edge later, and the AXI master is reset with the AXI domain (sections 8.1, 8.2 and 8.4).
      - core_reset, axi_reset
-     - open
+     - closed: core_reset and axi_reset passed at 4151d82
    * - R8
      - A page is released while one of its hits is between the compare and the held-queue write, so the hit is
        never replayed. A page released behind a 200-entry list waits about 200 cycles for its first header.
@@ -93,7 +95,7 @@ covering test or run has passed, so every row is open now.
      - A hit still in the fence when the page's end is decided is replayed before the last mark, and a newly
        released page's first header goes ahead of the rest of an older list (sections 5.7 and 5.8).
      - fence pipeline model, block_release
-     - open
+     - closed: block_release and the fence pipeline model passed at 4151d82
    * - R9
      - A reset run shows a miss leaving after 6 cycles while the workload run prints 3, and the latency limit judged
        on the workload alone passes.
@@ -101,36 +103,37 @@ covering test or run has passed, so every row is open now.
      - The specification's limits bind the largest miss latency (4) and replay latency (5) over all runs, and every
        run with traffic prints both, counted while the output's ready stays high.
      - every testbench run, sign-off bench check
-     - open
+     - closed: every run prints both figures, held to their limits by sign-off's goals
    * - R10
      - 3% at TT is 21 mV of 0.7 V. A drop of 18.5 mV at TT becomes about 20.5 mV at SS, which is 3.3% of 0.63 V.
      - medium
      - The specification's limits set the power corner to SS.
      - sign-off IR-drop check
-     - open
+     - closed: R04, 1.79% on VDD and 1.68% on VSS at SS
    * - R11
      - The cell limit of 100,000 passes a netlist of up to 150,000 cells against a planned 50,000.
      - medium
      - No change. The limit is a ceiling at twice the planned size, since synthesis settings alone move the count by
        about half. The planned size is met by ``SLOTS``, set from 16 to 48 to the value nearest 50,000 cells.
      - first synthesis run
-     - open
+     - closed: R01, 50,165 cells at 33 slots
    * - R12
      - Hold into the macros at FF has about 62 ps of path against 58 ps of hold and uncertainty, before skew.
      - low
      - None in the plan. Hold buffers are expected at the macro inputs, and the pin channels leave room for them.
      - sign-off hold check at FF
-     - open
+     - closed: R04, hold met at FF with +2.4 ps
    * - S1
      - An access during the copy reloads the old entry, still page X, into the MMU. After X is released and its
        tag clears, a write through that cached entry misses the fence and goes to the freed page. An access
        translated to X and waiting at a stalled ``acc_in`` does the same.
      - high
-     - After the invalidate the MMU neither translates through the entry nor reloads it, and acknowledges only once
-       every access translated through the old entry has been taken on ``acc_in``, while the tag is active
-       (section 6.3).
-     - message model, new_translation, held_full
-     - open
+     - After the invalidate the MMU neither translates through the entry nor reloads it. It acknowledges twice: once
+       when the hold begins, which lets the copy start, and once every access translated through the old entry has
+       been taken on ``acc_in``. The tag stays active until that second acknowledgement has arrived, so such
+       accesses are held and replayed (sections 5.3, 5.8 and 6.3).
+     - message model, invalidate_stall, new_translation
+     - closed: invalidate_stall and the message model passed at 4151d82
    * - S2
      - A write leaves ``acc_out`` before its page's tag goes active and is delayed in the fabric. The in-flight count
        reaches zero at the pin, the copy reads the line through the tier port, and the late write lands in the old
@@ -140,15 +143,15 @@ covering test or run has passed, so every row is open now.
        the logic beyond ``acc_out`` answers that every earlier access is visible to tier reads and writes
        (section 5.4).
      - backpressure, message model
-     - open
+     - closed: block_release and the message model passed at 4151d82
    * - S3
      - Hits fill the held queue to its reserve and ``acc_in_ready`` falls. The MMU's output backs up, it refuses the
        replay that would free entries, and the partition hangs.
      - high
      - ``mmu_replay_ready`` and ``mmu_req_ready`` never wait for ``acc_in_ready``, and the MMU keeps room for at
        least 9 replayed headers apart from stalled accesses (section 6.3).
-     - held_full with exactly that room, message model
-     - open
+     - held_full and invalidate_stall, with an MMU model of exactly that room; message model
+     - closed: held_full and invalidate_stall passed at 4151d82
    * - S4
      - Page 1 copies A to B and page 2 B to A. Tier A's channel idles for the 100-cycle tier B read latency between
        them, so a pair takes 2,148 cycles, 1,074 per page against the limit of 1,056.
@@ -156,7 +159,7 @@ covering test or run has passed, so every row is open now.
      - The copy order changes. Two pages in opposite directions are read at once, one from each tier, and each
        channel alternates between a read and a write (section 5.5).
      - workload
-     - open
+     - closed: workload, 1,044 cycles a page, at 4151d82
    * - S5
      - The reset pin falls 300 ps before an edge, and the asynchronous AND drops ``tierb_cmd_valid`` 200 ps before
        the edge, inside the partner's 610 ps budget. The partner, not in reset, can take a corrupt transfer or go
@@ -165,7 +168,7 @@ covering test or run has passed, so every row is open now.
      - Assertion is synchronized as well. Ready and valid fall at a clock edge from a flop, the logic is reset one
        edge later, and the outputs are timed as ordinary port paths (section 8.1).
      - core_reset, axi_reset, sign-off timing
-     - open
+     - closed: core_reset and axi_reset passed at 4151d82, no asynchronous path to an output in R04
    * - S6
      - A core reset alone after an entry write, with ten headers held. The PME forgets the page and never sends the
        last mark or a release, so the MMU holds that entry forever.
@@ -173,7 +176,38 @@ covering test or run has passed, so every row is open now.
      - After each core reset the PME sends an abort request with the new epoch, which ends every hold, and takes no
        access or descriptor until it is acknowledged (sections 6.3 and 8.2).
      - core_reset, message model
-     - open
+     - closed: core_reset and the message model passed at 4151d82
+   * - M1
+     - Found by the message model. Old translations of a page fill the held queue to its reserve and one more waits
+       at ``acc_in``. The single invalidate acknowledgement waits for it, the copy waits for the acknowledgement,
+       nothing is released, and the partition hangs.
+     - high
+     - The invalidate is acknowledged twice, and the copy waits only for the first (sections 5.3 and 6.2).
+     - message model, invalidate_stall
+     - closed: invalidate_stall and the message model passed at 4151d82
+   * - M2
+     - Found by the message model. After the last mark the MMU offers a new translation of an address on ``acc_in``
+       ahead of the retranslated held write to it, and the write is overtaken.
+     - high
+     - The MMU offers retranslated replayed headers in the order taken, ahead of every later translation, and takes
+       requests in order (section 6.3).
+     - message model, new_translation
+     - closed: new_translation and the message model passed at 4151d82
+   * - M3
+     - Found by the message model. An old translation waits at ``acc_in`` across a core reset, misses after the
+       reset and lands on the source page after its entry was rewritten.
+     - medium
+     - A core reset is asserted only with the partition's translated traffic stopped (section 8.2).
+     - message model, core_reset
+     - closed: core_reset and the message model passed at 4151d82
+   * - M4
+     - Found by the fence pipeline model. A hit's append writes the next pointer of the entry that the replay reads
+       in the same cycle, a read and a write of one address of a two-port macro.
+     - medium
+     - An append behind the entry being read makes the new entry the head, and no held-queue address is read and
+       written in one cycle.
+     - fence pipeline model, block_release with an assertion in the macro model
+     - closed: block_release and the fence pipeline model passed at 4151d82
 
 S5 replaces the part of R7's fix that gated ready and valid asynchronously. R7's own case is still covered, because a
 transfer that completes before the port enable falls is discarded with the rest of the domain's state, and the

@@ -143,8 +143,12 @@ word, so the testbench uses behavioural models of its own.
 ===========
 
 The outline is a rectangle 1.2 wide by 1 high, sized so that standard cells and macros fill 56% of the core. The
-first estimate is a core of 174.96 by 145.80 um (section 7). The outline is fixed at RTL freeze from the area
-measured then. Rows are 0.27 um high and sites 0.054 um wide.
+first estimate was a core of 174.96 by 145.80 um (section 7). At RTL freeze the outline was fixed from the routed
+design of run R03, in which cells, taps and macros fill 56% of a core of 170.424 by 142.020 um, in a die of 173.016
+by 144.180 um. Rows are 0.27 um high and sites 0.054 um wide.
+
+The RTL was frozen at commit 5b6cb17, whose RTL is that of run R03. A later change to the RTL carries in its commit
+message the report, review finding or failing test that calls for it.
 
 The placement of the macros is listed below.
 
@@ -282,10 +286,11 @@ path are listed below.
    ====================================================  ==============
    Stage                                                 Cycles
    ====================================================  ==============
-   ``acc_in`` register to the fence compare              from the RTL
-   Fence compare to the miss queue                       from the RTL
-   Miss queue to the ``acc_out`` register                from the RTL
-   Total                                                 from the RTL
+   ``acc_in`` register to the registered compare result  1
+   Compare result to the ``acc_out`` register            1
+   ``acc_out`` register to the transfer                  1
+   Total with an empty miss queue                        3
+   Total behind the most misses admitted                 4
    Limit                                                 4
    ====================================================  ==============
 
@@ -296,15 +301,19 @@ The stages of the replay path are listed below.
    ====================================================  ==============
    Stage                                                 Cycles
    ====================================================  ==============
-   ``mmu_ack`` register to the release decision          from the RTL
-   Release decision to the held-queue head read          from the RTL
-   Macro read to the ``mmu_replay`` register             from the RTL
-   Total                                                 from the RTL
+   ``mmu_ack`` register to the decoded release           1
+   Release to the held-queue read of the head entry      1
+   Macro read to the ``mmu_replay`` register             1
+   ``mmu_replay`` register to the transfer               1
+   Total                                                 4
+   Total when the page's only hit is still in the fence  5
    Limit                                                 5
    ====================================================  ==============
 
 The held-queue reserve of 8 entries must cover every access that can be between the ``acc_in_ready`` register and
-the held-queue write. That count is also taken from the RTL.
+the held-queue write. ``acc_in_ready`` comes from a registered flag, more than 8 entries free, so at most 4 hits are
+past that decision and not yet written: one in the input register, one in the compare stage and two that the ready
+register can still admit. The reserve leaves 4 entries of margin.
 
 11 Copy throughput
 ==================
@@ -314,7 +323,7 @@ the held-queue write. That count is also taken from the RTL.
 
 A copy-buffer line is allocated when its read is issued and freed when it is read out for the tier write. It is
 therefore held for the read latency L plus the pipeline p (command register, read-data register, buffer write and
-buffer read, about 6 cycles, from the RTL). One line per cycle needs at least L + p lines. Lines leave in allocation
+buffer read, about 6 cycles). One line per cycle needs at least L + p lines. Lines leave in allocation
 order, so when two pages are read at once, each line waits for the slower tier. The cases are listed below, with the
 testbench's latencies of 40 cycles on tier A and 100 on tier B.
 
@@ -432,17 +441,21 @@ each give 48.
 ``SLOTS`` moves the size most. A slot holds about 160 flops (tag, entry index, new entry, tiers, phase and its list
 pointers) and about 240 other cells, so a step of 16 slots moves about 6,400 cells, 13% of the planned 50,000.
 ``SLOTS`` is 32 for the first synthesis and is then set, within 16 to 48, to the value whose cell count comes nearest
-50,000. Fewer slots mean fewer overlapping migrations, not a slower copy. The measured figures are listed below.
+50,000. Fewer slots mean fewer overlapping migrations, not a slower copy. The figures measured in run R01 are listed
+below, with the 14 macros counted as cells.
 
-.. table:: Synthesis by SLOTS
+.. table:: Synthesis by SLOTS (run R01)
 
    ======  ==============  ==============  ==============
    SLOTS   Cells           Flops           Area (um2)
    ======  ==============  ==============  ==============
-   16      from run ...    from run ...    from run ...
-   32      from run ...    from run ...    from run ...
-   48      from run ...    from run ...    from run ...
+   32      48,535          10,956          11,430.5
+   33      50,165          11,158          11,607.6
+   34      51,074          11,348          11,720.3
+   40      56,453          12,488          12,467.2
    ======  ==============  ==============  ==============
+
+A slot costs about 1,000 cells in the RTL as built, more than the first estimate above. ``SLOTS`` is 33.
 
 15 Vt mix
 =========
@@ -455,7 +468,7 @@ of section 9. The share is reported for every synthesis and layout run.
 =======
 
 All flops except the reset synchronizers become ``SDFH`` scan flops after the floorplan. Their only output is QN, so
-the chains invert. They are stitched by location after global placement into 16 chains. With the estimate of 16,000
-flops a chain holds 1,000, and 5% allows a spread of 50, while stitching by location balances them to within one
-flop. A chain of 1,000 shifts in 10 us at 100 MHz. ``scan_en`` gets a buffer tree, and no chain ends on a
+the chains invert. They are stitched by location after global placement into 16 chains. The routed design of run R03
+has 11,154 scan flops, so a chain holds 697 or 698, within one flop of each other where 5% would allow 35. A chain
+shifts in 7 us at 100 MHz. ``scan_en`` gets a buffer tree, and no chain ends on a
 synchronizer's first stage.
