@@ -1,0 +1,45 @@
+.. ============================================================================
+.. README.rst : table of runs and their records
+.. ============================================================================
+
+====
+Runs
+====
+
+Each run that decided something has a record in this folder, failed runs too. The runs are listed below with the
+stage that each reached. Slack is the worst at the slow corner (setup) and at the fast corner (hold), in ps, and the
+area is that of cells, taps and macros without fill.
+
+.. table:: Runs
+
+   =====  ==========  ===================  ========  =========  ========  ========  ==========  =============
+   Run    Commit      Stage reached        WNS       TNS        Hold      Overflow  DRC         Area (um2)
+   =====  ==========  ===================  ========  =========  ========  ========  ==========  =============
+   R01    3623fa6     synthesis, 4 sizes   -196 *    not read   not read  n/a       n/a         11,607.6 **
+   R02    dab1475     GDS                  +22.7     0          +10.0     none      0 router    13,325
+   R03    ad63d53     GDS                  +39.1     0          +3.3      none      0 router    13,509
+   R04    ad63d53     sign-off, stopped    +49.2     0          +2.4      none      pass        13,509
+   R05    1162880     sign-off             R05_WNS   R05_TNS    R05_HOLD  none      R05_DRC     R05_AREA
+   =====  ==========  ===================  ========  =========  ========  ========  ==========  =============
+
+\* before repair, by ideal clocks and fan-out wires. \** at 33 slots, with macros, as synthesized.
+
+The records are listed below.
+
+.. table:: Records
+
+   =====  ============================  ====================================================================
+   Run    Record                        What it decided
+   =====  ============================  ====================================================================
+   R01    ``r01_slots.rst``             ``SLOTS`` = 33, the value whose synthesis comes nearest 50,000 cells
+   R02    ``r02_first_route.rst``       the flow reaches GDS at full size; macro rows on tracks, held macros
+                                        facing east, four-cut via stacks; growth allowances measured
+   R03    ``r03_floorplan_56.rst``      the outline for 56%, copy pairs back to back at twelve strap pitches
+   R04    ``r04_signoff.rst``           the first whole sign-off: netlist structure, a port buffer, two bench
+                                        faults in gate simulation, and the mutants
+   R05    ``r05_signoff.rst``           the sign-off after those fixes, on the frozen outline
+   =====  ============================  ====================================================================
+
+R02 ran from a copy of the synthesized netlist of 32 slots with a constraints file that differed from the committed
+one only in the test-pin and reset lines that commit 4a1dbd9 then made; its commit is the flow's. The layout picture
+``pme_placed.png`` is of R03's placed design.
