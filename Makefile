@@ -2,6 +2,10 @@
 # Makefile : synthesis, layout to GDS, hand-off views and sign-off
 # ============================================================================
 
+# Platform, where the environment does not give it
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 include tools/tools.mk
 include tools/pnr.mk
 -include model/model.mk
