@@ -55,9 +55,9 @@ define eqcheck_run
 	cd $(1) && $(EQCHECK) --config job.yaml
 endef
 
-.PHONY: eqcheck-synth eqcheck-place
-eqcheck-synth: $(SYNTH_NETLIST)
+.PHONY: equivalence-synth equivalence-place
+equivalence-synth: $(SYNTH_NETLIST)
 	$(call eqcheck_run,$(realpath build)/pme/eqcheck-synth,$(SYNTH_NETLIST))
 
-eqcheck-place: build/pme/place/pme.v $(SYNTH_NETLIST)
+equivalence-place: build/pme/place/pme.v $(SYNTH_NETLIST)
 	$(call eqcheck_run,$(realpath build)/pme/eqcheck-place,build/pme/place/pme.v)
