@@ -154,7 +154,7 @@ signoff: final views $(PROJECT_CHECKS)
 # early sign-off of its constraints and taps
 # ----------------------------------------------------------------------------
 .PHONY: ci ci-function ci-layout ci-early
-ci: ci-function ci-layout ci-early eqcheck-place
+ci: ci-function ci-layout ci-early equivalence-place
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
