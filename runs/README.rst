@@ -19,7 +19,7 @@ area is that of cells, taps and macros without fill.
    R02    dab1475     GDS                  +22.7     0          +10.0     none      0 router    13,325
    R03    ad63d53     GDS                  +39.1     0          +3.3      none      0 router    13,509
    R04    ad63d53     sign-off, stopped    +49.2     0          +2.4      none      pass        13,509
-   R05    1162880     sign-off             R05_WNS   R05_TNS    R05_HOLD  none      R05_DRC     R05_AREA
+   R05    4e61b62     sign-off, PASS       +67.2     0          +5.1      none      pass        13,359
    =====  ==========  ===================  ========  =========  ========  ========  ==========  =============
 
 \* before repair, by ideal clocks and fan-out wires. \** at 33 slots, with macros, as synthesized.

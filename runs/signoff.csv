@@ -1,0 +1,18 @@
+name,figure,value
+pme,bench_bist_cycles,5124
+pme,bench_miss_latency,3
+pme,bench_page_cycles,1044
+pme,bench_replay_latency,4
+pme,cell_area_um2,8583.84
+pme,core_area_um2,24203.6
+pme,die_area_um2,24945.4
+pme,excepted_endpoints,12
+pme,exceptions,11
+pme,hold_slack_ns,0.005149
+pme,max_delays_ns,0.636
+pme,period_ns,1.111
+pme,power_mw,120.11
+pme,setup_slack_ns,0.067165
+pme,synth_cells,50195
+pme,timed_endpoints,74405
+pme,wire_length_um,521794
