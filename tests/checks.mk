@@ -88,7 +88,7 @@ scan-shift-fault: tests/cell_models.py $(SCAN_BENCH) tests/cases/scan_chain_shor
 	  tests/scan_shift_tb.sv)
 	$(call expect_failure,$(SCAN_FAULT_DIR)/sim.log,\
 	  $(call sim_run,$(SCAN_FAULT_DIR)/files.f,scan_shift_tb,$(SCAN_FAULT_DIR)/sim.log,+chains=$(CHAIN_MAP)),\
-	  ^FAIL scan shift: chain 5 of length 676)
+	  ^FAIL scan shift: chain [0-9]* of length [0-9]*)
 
 # ----------------------------------------------------------------------------
 # Control outputs known after a reset from X, RTL and routed netlist

@@ -30,11 +30,27 @@ foreach inst [$block getInsts] {
 }
 
 # The first flop of chain 5 loses its scan input
-set first_net [[[$block findInst scan_in_5_port_buffer] findITerm Y] getNet]
-foreach term [$first_net getITerms] {
-  if {[[$term getMTerm] getName] eq "SI"} {
-    $term disconnect
+# Repair may have put buffers between the port buffer and the flop, so the
+# scan input is followed through buffers to the first SI pin.
+set net [[[$block findInst scan_in_5_port_buffer] findITerm Y] getNet]
+set cut 0
+while {!$cut && $net ne "NULL"} {
+  set next "NULL"
+  foreach term [$net getITerms] {
+    set pin [[$term getMTerm] getName]
+    if {$pin eq "SI"} {
+      $term disconnect
+      set cut 1
+      break
+    }
+    if {$pin eq "A" && [string match BUF* [[[$term getInst] getMaster] getName]]} {
+      set next [[[$term getInst] findITerm Y] getNet]
+    }
   }
+  set net $next
+}
+if {!$cut} {
+  error "no scan input of chain 5 found to cut"
 }
 
 # One register clocked from the clock pin, ahead of the tree

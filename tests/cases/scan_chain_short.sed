@@ -1,6 +1,7 @@
 # ============================================================================
-# scan_chain_short.sed : chain 5 of the routed netlist one flop short
+# scan_chain_short.sed : a chain of the routed netlist cut short
 # ============================================================================
 
-# The second flop of chain 5 takes the chain's scan input
+# One flop takes the buffered scan input 5 as its scan input, so the chain
+# that holds it, whichever it is after stitching, loses the flops before it
 /^ *SDFH\w* \\fence\.tag_page\[584\]\$_DFFE_PP_ /,/;$/s/\.SI([^)]*)/.SI(scan_in_5_buffered)/
