@@ -49,7 +49,7 @@ final_INPUTS        := flow/final.tcl $(BUILD)/fill/pme.odb
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .PRECIOUS: $(BUILD)/%/inputs.sha $(BUILD)/%/pme.odb
-.PHONY: FORCE place route gds views eco signoff picture timing check_floorplan check_floorplan_fault $(STAGES)
+.PHONY: FORCE place route gds views eco signoff picture picture-routed timing check_floorplan check_floorplan_fault $(STAGES)
 
 $(BUILD)/%/inputs.sha: $$($$*_INPUTS) $(COMMON) FORCE
 	@mkdir -p $(@D)
@@ -82,13 +82,19 @@ $(BUILD)/place/timing_%.rpt: $(BUILD)/place_detail/pme.odb
 timing: $(foreach mode,$(MODES),$(BUILD)/place/timing_$(mode).rpt)
 
 # ----------------------------------------------------------------------------
-# Picture of the placed design
+# Pictures of the placed and the routed design
 # ----------------------------------------------------------------------------
 picture: runs/pme_placed.png
 
+picture-routed: runs/pme_routed.png
+
 runs/pme_placed.png: $(BUILD)/place/pme.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
+	STAGE=place QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
 	cp $(BUILD)/place/pme.png $@
+
+runs/pme_routed.png: $(BUILD)/final/pme.def flow/picture.tcl
+	STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
+	cp $(BUILD)/final/pme.png $@
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets of the placed design
