@@ -142,3 +142,35 @@ layout-figures-fault: tests/layout_figures.tcl tests/cases/layout_faults.tcl
 	  grep -q "^FAIL $$group:" $(LAYOUT_FAULT_DIR)/figures.log || { echo "FAIL $@: no $$group finding"; exit 1; }; \
 	done
 	@grep -h '^FAIL' $(LAYOUT_FAULT_DIR)/figures.log
+
+# ----------------------------------------------------------------------------
+# Probe: the workload with old translations delivered after the entry write
+# ----------------------------------------------------------------------------
+# No pass or fail of the design: it prints the page time of each seed when
+# every second page's old translations reach the block only after its entry
+# write, so that the figure also counts the MMU's queue. A run that fails its
+# checks or prints no figure fails the target.
+PROBE_DIR   := $(CHECKS_DIR)/workload_late
+PROBE_SEEDS ?= 1 2 3 4 5 6
+BENCH_FILES := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))'))
+PROBE_FILES := $(PROBE_DIR)/cells.v $(MACRO_MODELS) $(filter-out $(MACRO_MODELS),$(BENCH_FILES)) $(RTL_FILES)
+
+.PHONY: workload-late workload-late-seed
+
+workload-late: tests/cell_models.py $(BENCH_FILES) $(RTL_FILES)
+	@mkdir -p $(PROBE_DIR)
+	$(call run_check,$(PROBE_DIR)/cells.v.log,$(call RTL_CELLS,$(PROBE_DIR)/cells.v),^pass cell models)
+	@$(call sim_files,$(PROBE_DIR)/files.f,$(PROBE_FILES))
+	@for seed in $(PROBE_SEEDS); do \
+	  $(MAKE) --no-print-directory workload-late-seed SIM_SEED=$$seed || exit 1; \
+	done
+
+workload-late-seed:
+	@rm -f $(PROBE_DIR)/seed_$(SIM_SEED).log
+	@$(call sim_run,$(PROBE_DIR)/files.f,pme_tb,$(PROBE_DIR)/seed_$(SIM_SEED).log,+test=workload +late_to_release=1) \
+	  || { tail -20 $(PROBE_DIR)/seed_$(SIM_SEED).log; echo "FAIL $@: seed $(SIM_SEED), see $(PROBE_DIR)/seed_$(SIM_SEED).log"; exit 1; }
+	@grep -q '^BENCH PASS' $(PROBE_DIR)/seed_$(SIM_SEED).log \
+	  || { echo "FAIL $@: no BENCH PASS in $(PROBE_DIR)/seed_$(SIM_SEED).log"; exit 1; }
+	@figure=$$(grep -h '^FIGURE page_cycles' $(PROBE_DIR)/seed_$(SIM_SEED).log) \
+	  || { echo "FAIL $@: no page_cycles figure in $(PROBE_DIR)/seed_$(SIM_SEED).log"; exit 1; }; \
+	  echo "figure seed $(SIM_SEED): $$figure"
