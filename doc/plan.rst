@@ -372,6 +372,15 @@ least 16 x 32 = 512 cycles for start-up and tail, estimated below.
 This gives 1,024 + 318 / 16 = 1,044 cycles per page, 12 below the limit. A page whose source and destination tier
 are the same puts 2,048 commands on one channel and takes at least 2,048 cycles.
 
+The workload run's MMU delivers the old translations that it kept back during the copy, so that their acknowledgement
+(kind 3, interface specification, section 6.2) is due before the entry write. Where the MMU delivers them only after
+the entry write, a page ends only once they have entered ``acc_in``, and the figure counts the MMU's queue as well.
+The probe ``make workload-late`` runs the workload so for every second page: in run R07 it measured 1,043 or 1,044
+cycles per page on five of six seeds and 1,062 on the sixth, where the last page's old translations stood behind 281
+accesses in the bench MMU's queue and ended the page 289 cycles after its entry write. The 12 cycles of margin per
+page hold only where the MMU delivers the last page's old translations within about 12 x 16 = 192 cycles of its entry
+write.
+
 12 BIST
 =======
 
