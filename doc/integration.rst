@@ -33,6 +33,11 @@ The views are built from the repository by ``make final views`` and are listed b
 The SRAM macros are the kit's ``fakeregfile_128x64`` and ``fakeram_256x64``, whose Liberty views are typical only.
 Their timing carries a 10% derate, and every figure that rests on them is an estimate.
 
+The worst hold slack inside the block is +5.1 ps at FF (runs R05 and R06). The timing models give the block's paths
+from and to its ports only, so a chip that times the block flat, with its own clock arrival and parasitics at the
+block's edge, should judge hold at the block's internal registers there as well: a few ps of difference take that
+margin.
+
 2 Chip-level rules
 ==================
 

@@ -20,6 +20,8 @@ area is that of cells, taps and macros without fill.
    R03    ad63d53     GDS                  +39.1     0          +3.3      none      0 router    13,509
    R04    ad63d53     sign-off, stopped    +49.2     0          +2.4      none      pass        13,509
    R05    4e61b62     sign-off, PASS       +67.2     0          +5.1      none      pass        13,359
+   R06    47e78b9     sign-off, PASS       +67.2     0          +5.1      none      pass        13,359
+   R07    59fd73a     bench probe          n/a       n/a        n/a       n/a       n/a         n/a
    =====  ==========  ===================  ========  =========  ========  ========  ==========  =============
 
 \* before repair, by ideal clocks and fan-out wires. \** at 33 slots, with macros, as synthesized.
@@ -38,6 +40,9 @@ The records are listed below.
    R04    ``r04_signoff.rst``           the first whole sign-off: netlist structure, a port buffer, two bench
                                         faults in gate simulation, and the mutants
    R05    ``r05_signoff.rst``           the sign-off after those fixes, on the frozen outline
+   R06    ``r06_signoff.rst``           the same sign-off repeated on a newly built layout: equal figures
+   R07    ``r07_workload_late.rst``     page time when the MMU delivers old translations after the entry
+                                        write: the limit then rests on the MMU's delivery time
    =====  ============================  ====================================================================
 
 R02 ran from a copy of the synthesized netlist of 32 slots with a constraints file that differed from the committed

@@ -6,7 +6,7 @@
 R07 Page time with old translations after the entry write (probe)
 =================================================================
 
-``make workload-late`` was run on the RTL and bench of the commit that adds it. It runs the workload of the bench,
+``make workload-late`` was run on the RTL and bench of commit 59fd73a, which adds it. It runs the workload of the bench,
 16 pages in alternating directions under access traffic, with ``+late_to_release=1``: the bench MMU delivers the
 old translations that it kept back for every second page only after that page's entry write, 0 to 8 cycles after
 the write-entry acknowledgement, where the workload run of the sign-off delivers all of them during the copy. A page
