@@ -15,7 +15,7 @@ NETLIST    ?= $(SYNTH_NETLIST)
 FLOW_SDC   ?= constraints/flow.sdc
 OPENROAD   ?= openroad
 PYTHON     ?= python3
-KLAYOUT_PY ?= $(PYTHON_EXE)
+KLAYOUT_PY ?= $(or $(PYTHON_EXE),python3)
 ECO        ?= 0
 ROUTED     := $(if $(filter 1,$(ECO)),eco,route_detail)
 export NETLIST FLOW_SDC ROUTED
