@@ -144,33 +144,50 @@ layout-figures-fault: tests/layout_figures.tcl tests/cases/layout_faults.tcl
 	@grep -h '^FAIL' $(LAYOUT_FAULT_DIR)/figures.log
 
 # ----------------------------------------------------------------------------
-# Probe: the workload with old translations delivered after the entry write
+# Page time of the workload over seeds
 # ----------------------------------------------------------------------------
-# No pass or fail of the design: it prints the page time of each seed when
-# every second page's old translations reach the block only after its entry
-# write, so that the figure also counts the MMU's queue. A run that fails its
-# checks or prints no figure fails the target.
-PROBE_DIR   := $(CHECKS_DIR)/workload_late
+# workload-seeds runs the sign-off workload, with the MMU's normal delivery,
+# over SEEDS, each the simulator's and the bench's seed alike, and fails on a
+# page time over the specification's goal. workload-late is the probe of run
+# R07: every second page's old translations reach the block only after its
+# entry write, so that the figure also counts the MMU's queue, and it has no
+# goal. In both a run that fails its checks or prints no figure fails.
+SEEDS       ?= 1 2 3 4 5 6 7 8 9 10 11 12
 PROBE_SEEDS ?= 1 2 3 4 5 6
+PAGE_GOAL   := $(shell python3 -c 'import tomllib; print(next(g["max"] for g in tomllib.load(open("signoff/pme.limits.toml", "rb"))["goal"] if g["figure"] == "bench_page_cycles"))')
 BENCH_FILES := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))'))
-PROBE_FILES := $(PROBE_DIR)/cells.v $(MACRO_MODELS) $(filter-out $(MACRO_MODELS),$(BENCH_FILES)) $(RTL_FILES)
+SEEDS_DIR   := $(CHECKS_DIR)/workload_seeds
+PROBE_DIR   := $(CHECKS_DIR)/workload_late
 
-.PHONY: workload-late workload-late-seed
+.PHONY: workload-seeds workload-late workload-seed
+
+# workload_runs: $(1) folder, $(2) seeds, $(3) plusargs, $(4) goal or empty
+define workload_runs
+	@mkdir -p $(1)
+	$(call run_check,$(1)/cells.v.log,$(call RTL_CELLS,$(1)/cells.v),^pass cell models)
+	@$(call sim_files,$(1)/files.f,$(1)/cells.v $(MACRO_MODELS) $(filter-out $(MACRO_MODELS),$(BENCH_FILES)) $(RTL_FILES))
+	@rm -f $(1)/figures.txt
+	@for seed in $(2); do \
+	  $(MAKE) --no-print-directory workload-seed SIM_SEED=$$seed RUN_DIR=$(1) RUN_ARGS="$(3)" || exit 1; \
+	done
+	@sort -n -k2 $(1)/figures.txt | awk 'NR == 1 { low = $$2; first = $$1 } { high = $$2; last = $$1 } \
+	  END { printf "figure page_cycles over %d seeds: smallest %d (seed %s), largest %d (seed %s)\n", NR, low, first, high, last }'
+	$(if $(4),@awk '$$2 > $(4) { print "FAIL page_cycles " $$2 " on seed " $$1 " over the goal of $(4)"; bad = 1 } END { exit bad }' $(1)/figures.txt)
+endef
+
+workload-seeds: tests/cell_models.py $(BENCH_FILES) $(RTL_FILES)
+	$(call workload_runs,$(SEEDS_DIR),$(SEEDS),+test=workload,$(PAGE_GOAL))
 
 workload-late: tests/cell_models.py $(BENCH_FILES) $(RTL_FILES)
-	@mkdir -p $(PROBE_DIR)
-	$(call run_check,$(PROBE_DIR)/cells.v.log,$(call RTL_CELLS,$(PROBE_DIR)/cells.v),^pass cell models)
-	@$(call sim_files,$(PROBE_DIR)/files.f,$(PROBE_FILES))
-	@for seed in $(PROBE_SEEDS); do \
-	  $(MAKE) --no-print-directory workload-late-seed SIM_SEED=$$seed || exit 1; \
-	done
+	$(call workload_runs,$(PROBE_DIR),$(PROBE_SEEDS),+test=workload +late_to_release=1,)
 
-workload-late-seed:
-	@rm -f $(PROBE_DIR)/seed_$(SIM_SEED).log
-	@$(call sim_run,$(PROBE_DIR)/files.f,pme_tb,$(PROBE_DIR)/seed_$(SIM_SEED).log,+test=workload +late_to_release=1) \
-	  || { tail -20 $(PROBE_DIR)/seed_$(SIM_SEED).log; echo "FAIL $@: seed $(SIM_SEED), see $(PROBE_DIR)/seed_$(SIM_SEED).log"; exit 1; }
-	@grep -q '^BENCH PASS' $(PROBE_DIR)/seed_$(SIM_SEED).log \
-	  || { echo "FAIL $@: no BENCH PASS in $(PROBE_DIR)/seed_$(SIM_SEED).log"; exit 1; }
-	@figure=$$(grep -h '^FIGURE page_cycles' $(PROBE_DIR)/seed_$(SIM_SEED).log) \
-	  || { echo "FAIL $@: no page_cycles figure in $(PROBE_DIR)/seed_$(SIM_SEED).log"; exit 1; }; \
-	  echo "figure seed $(SIM_SEED): $$figure"
+workload-seed:
+	@rm -f $(RUN_DIR)/seed_$(SIM_SEED).log
+	@$(call sim_run,$(RUN_DIR)/files.f,pme_tb,$(RUN_DIR)/seed_$(SIM_SEED).log,$(RUN_ARGS) +seed=$(SIM_SEED)) \
+	  || { tail -20 $(RUN_DIR)/seed_$(SIM_SEED).log; echo "FAIL $@: seed $(SIM_SEED), see $(RUN_DIR)/seed_$(SIM_SEED).log"; exit 1; }
+	@grep -q '^BENCH PASS' $(RUN_DIR)/seed_$(SIM_SEED).log \
+	  || { echo "FAIL $@: no BENCH PASS in $(RUN_DIR)/seed_$(SIM_SEED).log"; exit 1; }
+	@figure=$$(grep -h '^FIGURE page_cycles' $(RUN_DIR)/seed_$(SIM_SEED).log | awk '{ print $$3 }') \
+	  && [ -n "$$figure" ] || { echo "FAIL $@: no page_cycles figure in $(RUN_DIR)/seed_$(SIM_SEED).log"; exit 1; }; \
+	  echo "$(SIM_SEED) $$figure" >> $(RUN_DIR)/figures.txt; \
+	  echo "figure seed $(SIM_SEED): page_cycles $$figure"
