@@ -26,13 +26,22 @@ SYNTH_RTL := $(if $(wildcard design.json),$(shell python3 -c 'import json; print
 SYNTH_DIR     := build/pme/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/pme.v
 SYNTH_SDC     := constraints/flow.sdc
-SYNTH_SDC_ALL := $(SYNTH_SDC) $(addprefix constraints/,clocks.sdc common.sdc ports.sdc)
+SYNTH_SDC_ALL := $(SYNTH_SDC) $(addprefix constraints/,clocks.sdc common.sdc drive.sdc ports.sdc)
 
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(SYNTH_RTL) $(SYNTH_SDC_ALL) tools/synth.tcl design.json
-	test -n "$(SYNTH_RTL)"
+# Synthesis reruns when the content of its inputs changes: the stamp holds their
+# hashes and is rewritten only when one differs, as the layout stages' stamps are.
+SYNTH_STAMP := build/pme/synth_inputs.sha
+
+$(SYNTH_STAMP): $(SYNTH_RTL) $(SYNTH_SDC_ALL) tools/synth.tcl FORCE
+	@test -n "$(SYNTH_RTL)"
+	@mkdir -p $(@D)
+	@{ echo '$(GATESYN) $(SYNTH_RTL)'; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_NETLIST): $(SYNTH_STAMP)
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	$(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(THREADS) $(SYNTH_SDC) \
