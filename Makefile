@@ -129,13 +129,17 @@ gds: $(BUILD)/final/pme.gds
 # ----------------------------------------------------------------------------
 # Hand-off views: abstract and timing models, one session a corner
 # ----------------------------------------------------------------------------
-$(BUILD)/views/pme_%.lib: $(BUILD)/final/pme.odb $(BUILD)/final/pme.spef flow/views.tcl $(COMMON) $(CONSTRAINTS)
+# The models are written from the functional mode's constraints at SS, TT and
+# FF. The abstract comes from the slow session.
+VIEW_CORNERS := slow typical fast
+
+$(BUILD)/views/pme_%.lib: $(BUILD)/final/pme.odb $(BUILD)/final/pme.spef $(BUILD)/final/pme.def flow/views.tcl flow/lef_obstructions.py $(COMMON) $(CONSTRAINTS)
 	@mkdir -p $(@D)
 	CORNER=$* $(PNR) $(PNR_FLAGS) flow/views.tcl > $(BUILD)/views/views_$*.log 2>&1 || { tail -5 $(BUILD)/views/views_$*.log; exit 1; }
 
 $(BUILD)/views/pme.lef: $(BUILD)/views/pme_slow.lib ;
 
-views: $(BUILD)/views/pme.lef $(foreach corner,$(CORNERS),$(BUILD)/views/pme_$(corner).lib)
+views: $(BUILD)/views/pme.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/pme_$(corner).lib)
 
 # ----------------------------------------------------------------------------
 # Timing ECO on the routed design, then fill, outputs and views again
