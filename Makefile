@@ -175,3 +175,4 @@ ci-early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(BUILD)/place/pme.def --out build/signoff/ci-early
 
 -include tests/checks.mk
+include flow/reports.mk
