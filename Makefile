@@ -8,6 +8,7 @@ export FLOW_HOME
 
 include tools/tools.mk
 include tools/pnr.mk
+include tools/mutant_proof.mk
 -include model/model.mk
 
 BUILD      := build/pme
