@@ -22,9 +22,14 @@ area is that of cells, taps and macros without fill.
    R05    4e61b62     sign-off, PASS       +67.2     0          +5.1      none      pass        13,359
    R06    47e78b9     sign-off, PASS       +67.2     0          +5.1      none      pass        13,359
    R07    59fd73a     bench probe          n/a       n/a        n/a       n/a       n/a         n/a
+   R08    7f974cd     mutant proof         n/a       n/a        n/a       n/a       n/a         n/a
+   R09    9f6971e     hold report (R06)    n/a       n/a        +5.8      n/a       n/a         n/a
+   R10    5fcf186     bench, 16 seeds      n/a       n/a        n/a       n/a       n/a         n/a
+   R11    04b2be0     sign-off, PASS       +67.2     0          +5.1      none      pass        13,359
    =====  ==========  ===================  ========  =========  ========  ========  ==========  =============
 
 \* before repair, by ideal clocks and fan-out wires. \** at 33 slots, with macros, as synthesized.
+R09's hold is that of R06's layout in the flow's own extraction, functional mode at FF.
 
 The records are listed below.
 
@@ -43,6 +48,13 @@ The records are listed below.
    R06    ``r06_signoff.rst``           the same sign-off repeated on a newly built layout: equal figures
    R07    ``r07_workload_late.rst``     page time when the MMU delivers old translations after the entry
                                         write: the limit then rests on the MMU's delivery time
+   R08    ``r08_bist_mutant.rst``       the surviving BIST mutant is equal to the RTL from reset; a bench
+                                        case for a fault seen only by the last read
+   R09    ``r09_hold_macros.rst``       the hold cells are set by the macros' 50 ps hold time, no fault;
+                                        1,031 of 2,512 are spare, recovery left for later
+   R10    ``r10_workload_seeds.rst``    the page time is 1,043 cycles on all 16 seeds, within the goal
+   R11    ``r11_signoff_clean.rst``     ``make signoff`` from a clean checkout: SIGNOFF PASS with the
+                                        die-area goal, figures equal to R06's
    =====  ============================  ====================================================================
 
 R02 ran from a copy of the synthesized netlist of 32 slots with a constraints file that differed from the committed
