@@ -1,0 +1,153 @@
+# ============================================================================
+# sdc_write.tcl : one mode's constraints as held after routing
+# ============================================================================
+
+source flow/load.tcl
+set mode $::env(MODE)
+if {![dict exists $sdc_modes $mode]} {
+  fail "no constraints for mode $mode"
+}
+set mode_sdc [dict get $sdc_modes $mode]
+set folder $build_dir/sdc/work/$mode
+file mkdir $folder
+file delete $folder/raw.sdc
+set record [open $folder/record.txt w]
+puts $record [list mode $mode $mode_sdc]
+
+# With both corners loaded, the port budgets count from the register nearest
+# the mean clock arrival at either corner, which serves a hold check at the
+# fast corner as well as setup at the slow one.
+load_stage final $corners
+read_spef [stage_dir final]/$design.spef
+puts $record [list units [sta::unit_scale_suffix time] [sta::unit_scale_suffix capacitance]]
+
+# ----------------------------------------------------------------------------
+# What the mode files call
+# ----------------------------------------------------------------------------
+set exception_commands {set_false_path set_multicycle_path set_max_delay set_min_delay set_clock_groups
+                        set_disable_timing}
+set constraint_commands [list create_clock create_generated_clock set_clock_latency set_clock_transition \
+  set_clock_uncertainty set_propagated_clock set_timing_derate set_case_analysis set_logic_zero set_logic_one \
+  set_input_delay set_output_delay set_driving_cell set_input_transition set_load set_max_transition \
+  set_max_capacitance set_max_fanout {*}$exception_commands]
+
+proc repo_path {path} {
+  set root [pwd]/
+  if {[string first $root $path] == 0} {
+    return [string range $path [string length $root] end]
+  }
+  return $path
+}
+
+# Written lines of the given commands, each on one line
+proc written_lines {commands} {
+  write_sdc -no_timestamp $::folder/partial.sdc
+  set channel [open $::folder/partial.sdc]
+  set text [regsub -all {\\\n\s*} [read $channel] { }]
+  close $channel
+  set lines {}
+  foreach line [split $text \n] {
+    if {[lindex [split $line] 0] in $commands} {
+      lappend lines $line
+    }
+  }
+  return $lines
+}
+
+proc note_source {command op} {
+  puts $::record [list sourced [repo_path [lindex $command end]]]
+}
+
+proc note_call {command op} {
+  puts $::record [list called [lindex $command 0]]
+}
+
+proc note_procedures {command code result op} {
+  if {[info commands at_mean_arrival] ne "" && ![llength [trace info execution at_mean_arrival]]} {
+    trace add execution at_mean_arrival leave note_reference
+  }
+}
+
+proc note_reference {command code result op} {
+  set clock [lindex $result [lsearch -exact $result -clock]+1]
+  set at [lsearch -exact $result -reference_pin]
+  set pin [expr {$at < 0 ? "" : [get_full_name [lindex $result $at+1]]}]
+  puts $::record [list reference $clock $pin]
+}
+
+# Each exception is followed by a write of the constraints, so that the lines
+# it added are known exactly, with the file and line of its call.
+namespace eval ::recorded {}
+foreach command $exception_commands {
+  rename $command ::recorded::$command
+  proc $command {args} [string map [list COMMAND $command] {
+    set frame [info frame -1]
+    set before [written_lines $::exception_commands]
+    uplevel 1 [list ::recorded::COMMAND {*}$args]
+    set added {}
+    foreach line [written_lines $::exception_commands] {
+      if {$line ni $before} {
+        lappend added $line
+      }
+    }
+    set file [expr {[dict exists $frame file] ? [repo_path [dict get $frame file]] : ""}]
+    puts $::record [list exception [dict get $frame type] $file [dict get $frame line] [dict get $frame cmd] $added]
+  }]
+}
+
+foreach command $constraint_commands {
+  trace add execution $command enter note_call
+}
+trace add execution source enter note_source
+trace add execution source leave note_procedures
+
+# ----------------------------------------------------------------------------
+# Mode constraints behind the tree
+# ----------------------------------------------------------------------------
+read_tree_constraints $mode_sdc
+
+trace remove execution source enter note_source
+trace remove execution source leave note_procedures
+foreach command $constraint_commands {
+  trace remove execution $command enter note_call
+}
+
+# ----------------------------------------------------------------------------
+# Reset arrival
+# ----------------------------------------------------------------------------
+set reset_reason {
+  "The mode files give the reset pins no arrival, so a timer counts the first synchronizer stages as"
+  "unconstrained endpoints. The pins get a zero input delay at the base clock, as in the layout constraints."
+  "The maximum delay below still sets their required time, and the hold false path covers them."
+}
+set base_clocks {}
+foreach clock [all_clocks] {
+  if {![$clock is_generated]} {
+    lappend base_clocks $clock
+  }
+}
+if {[llength $base_clocks] != 1} {
+  fail "expected one base clock in mode $mode, found [llength $base_clocks]"
+}
+set before [written_lines set_input_delay]
+foreach port $sync_ports {
+  if {[lsearch -glob $before "* \\\[get_ports {$port}\\\]"] < 0} {
+    set_input_delay 0 -clock [lindex $base_clocks 0] [get_ports $port]
+  }
+}
+set added {}
+foreach line [written_lines set_input_delay] {
+  if {$line ni $before} {
+    lappend added $line
+  }
+}
+puts $record [list added [lrange $reset_reason 0 end] $added]
+
+# ----------------------------------------------------------------------------
+# Constraints as written
+# ----------------------------------------------------------------------------
+write_sdc -no_timestamp $folder/raw.sdc.tmp
+file rename -force $folder/raw.sdc.tmp $folder/raw.sdc
+file delete $folder/partial.sdc
+close $record
+puts "written $folder/raw.sdc"
