@@ -154,7 +154,8 @@ eco:
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG ?= signoff/pme.toml
 SIGNOFF_CORES  ?= 8
-PROJECT_CHECKS ?= check_floorplan check_floorplan_fault own-checks own-checks-faults
+PROJECT_CHECKS ?= check_floorplan check_floorplan_fault own-checks own-checks-faults \
+                  check-lef check-lef-fault sdc-check sdc-check-fault
 
 signoff: final views $(PROJECT_CHECKS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
@@ -177,3 +178,5 @@ ci-early: place
 
 -include tests/checks.mk
 include flow/reports.mk
+include flow/sdc.mk
+include flow/handoff.mk

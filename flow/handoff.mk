@@ -1,0 +1,109 @@
+# ============================================================================
+# handoff.mk : hand-off package, test maps and abstract check
+# ============================================================================
+
+# Read after the Makefile's hand-off views section, whose corners it takes
+ifeq ($(VIEW_CORNERS),)
+$(error flow/handoff.mk needs VIEW_CORNERS from the Makefile)
+endif
+
+HANDOFF           := $(BUILD)/handoff
+VIEW_DIR          := $(BUILD)/views
+HANDOFF_LEF       := $(FLOW_HOME)/platforms/asap7/lef
+HANDOFF_LEFS      := $(foreach vt,R L SL,$(HANDOFF_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                     $(HANDOFF_LEF)/fakeregfile_128x64.lef $(HANDOFF_LEF)/fakeram_256x64.lef
+HANDOFF_CHAINS    := $(shell awk '$$2 == "scan_chains" { print $$3 }' flow/settings.tcl)
+HANDOFF_TOLERANCE := $(shell awk '$$2 == "scan_tolerance" { print $$3 }' flow/settings.tcl)
+HANDOFF_SDC       := $(foreach mode,func shift bist,$(BUILD)/sdc/pme_$(mode).sdc)
+
+HANDOFF_FILES     := $(addprefix $(HANDOFF)/,pme.gds pme.lef $(foreach corner,$(VIEW_CORNERS),pme_$(corner).lib) \
+                     pme.v pme.spef $(notdir $(HANDOFF_SDC)) scan_chains.txt bist_map.csv)
+
+.PHONY: handoff check-lef check-lef-fault
+
+# ----------------------------------------------------------------------------
+# Copies of the layout, views, netlist, parasitics and constraints
+# ----------------------------------------------------------------------------
+define handoff_copy
+	@mkdir -p $(@D)
+	cp $< $@.tmp
+	mv $@.tmp $@
+endef
+
+$(HANDOFF)/pme.gds: $(BUILD)/final/pme.gds
+	$(handoff_copy)
+
+$(HANDOFF)/pme.v: $(BUILD)/final/pme.v
+	$(handoff_copy)
+
+$(HANDOFF)/pme.spef: $(BUILD)/final/pme.spef
+	$(handoff_copy)
+
+$(HANDOFF)/pme.lef: $(VIEW_DIR)/pme.lef
+	$(handoff_copy)
+
+$(HANDOFF)/pme_%.lib: $(VIEW_DIR)/pme_%.lib
+	$(handoff_copy)
+
+$(HANDOFF)/pme_%.sdc: $(BUILD)/sdc/pme_%.sdc
+	$(handoff_copy)
+
+# ----------------------------------------------------------------------------
+# Scan chain order and BIST map, from the routed netlist
+# ----------------------------------------------------------------------------
+$(HANDOFF)/scan_chains.txt: $(BUILD)/final/pme.v $(BUILD)/scan_stitch/chains.map flow/chain_order.py flow/netlist.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/chain_order.py --netlist $< --lef $(HANDOFF_LEFS) --stitch-map $(BUILD)/scan_stitch/chains.map \
+		--chains $(HANDOFF_CHAINS) --tolerance $(HANDOFF_TOLERANCE) --out $@
+
+$(HANDOFF)/bist_map.csv: $(BUILD)/final/pme.v $(BUILD)/final/pme.def flow/bist_map.py flow/netlist.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/bist_map.py --netlist $< --def $(BUILD)/final/pme.def --lef $(HANDOFF_LEFS) --out $@
+
+# ----------------------------------------------------------------------------
+# Package and manifest
+# ----------------------------------------------------------------------------
+# Files of an earlier package that the list no longer holds are removed, so
+# that the folder and its manifest agree.
+handoff: $(HANDOFF_FILES) flow/manifest.py
+	@for file in $(HANDOFF)/*; do \
+	  case " $(HANDOFF_FILES) $(HANDOFF)/MANIFEST " in *" $$file "*) ;; *) echo "removing $$file"; rm -rf "$$file";; esac; \
+	done
+	$(PYTHON) flow/manifest.py --out $(HANDOFF)/MANIFEST $(HANDOFF_FILES)
+	@cat $(HANDOFF)/MANIFEST
+
+# ----------------------------------------------------------------------------
+# Abstract against the routed DEF, and its fault cases
+# ----------------------------------------------------------------------------
+# The check takes the views as they stand and starts no flow step. A missing
+# file fails.
+LEF_FAULT_DIR := $(VIEW_DIR)/lef_fault
+LEF_FINDINGS  := "FAIL size" "FAIL pin layer or edge: acc_in_header\[0\]" "FAIL pin counts" \
+                 "FAIL supply layer: VDD" "FAIL obstruction: no OBS shape on M3" \
+                 "FAIL obstruction layer: OBS on V8" "FAIL obstruction: M8 OBS cover the whole outline" \
+                 "FAIL obstruction over supply pins"
+
+check-lef: tests/check_lef.py
+	$(PYTHON) tests/check_lef.py --lef $(VIEW_DIR)/pme.lef --def $(BUILD)/final/pme.def
+
+check-lef-fault: tests/check_lef.py tests/cases/lef_faults.sed tests/cases/lef_unparsed.sed
+	@mkdir -p $(LEF_FAULT_DIR)
+	@rm -f $(LEF_FAULT_DIR)/*
+	sed -f tests/cases/lef_faults.sed $(VIEW_DIR)/pme.lef > $(LEF_FAULT_DIR)/faults.lef
+	sed -f tests/cases/lef_unparsed.sed $(VIEW_DIR)/pme.lef > $(LEF_FAULT_DIR)/unparsed.lef
+	@for case in faults unparsed; do \
+	  if cmp -s $(VIEW_DIR)/pme.lef $(LEF_FAULT_DIR)/$$case.lef; then echo "FAIL $@: $$case case changes nothing"; exit 1; fi; \
+	done
+	@for case in faults unparsed missing; do \
+	  if $(PYTHON) tests/check_lef.py --lef $(LEF_FAULT_DIR)/$$case.lef --def $(BUILD)/final/pme.def \
+	    > $(LEF_FAULT_DIR)/$$case.log 2>&1; then \
+	    echo "FAIL $@: the check passed the $$case case, see $(LEF_FAULT_DIR)/$$case.log"; exit 1; \
+	  fi; \
+	done
+	@for finding in $(LEF_FINDINGS); do \
+	  grep -q "^$$finding" $(LEF_FAULT_DIR)/faults.log || { echo "FAIL $@: no '$$finding' in faults.log"; exit 1; }; \
+	done
+	@grep -q "^FAIL unparsed: line" $(LEF_FAULT_DIR)/unparsed.log || { echo "FAIL $@: unparsed line not reported"; exit 1; }
+	@grep -q "^FAIL missing input" $(LEF_FAULT_DIR)/missing.log || { echo "FAIL $@: missing file not reported"; exit 1; }
+	@grep -h "^FAIL" $(LEF_FAULT_DIR)/faults.log $(LEF_FAULT_DIR)/unparsed.log $(LEF_FAULT_DIR)/missing.log
+	@echo "pass $@: the check failed on every fault case, as it must"
