@@ -1,106 +1,380 @@
 .. ============================================================================
-.. integration.rst : views, chip-level rules, scan chains and BIST map
+.. integration.rst : datasheet for chip integration and test
 .. ============================================================================
 
 =====================
 Ajuga-PME integration
 =====================
 
-The block is instantiated once per HBM partition as module ``pme`` with its default parameter (``SLOTS`` = 33). It
-is a hard macro with its supply pins on M9, signals on M1 to M7, and every port registered inside the block. This
-document gives what chip integration and the test team need beyond the ports and rules of the Ajuga-PME interface
-specification.
-
-1 Views
+1 Block
 =======
 
-The views are built from the repository by ``make final views`` and are listed below. None of them is committed.
+The block is instantiated once per HBM partition as module ``pme`` with its default parameter (``SLOTS`` = 33). It
+is a hard macro of 173.016 by 144.180 um with its own clock tree, signals on M1 to M7, power straps on M8 and M9,
+and its supply pins on M9. Every port is registered inside the block, and every ready and valid output is the AND of
+two flop outputs (section 4). The ports, messages and registers are specified in the Ajuga-PME interface
+specification. This datasheet gives what chip integration and the test team need beyond it.
 
-.. table:: Hand-off views
+Unless a figure names another run, the figures below come from run R11, the sign-off of a clean checkout, whose
+layout equals that of runs R05 and R06. Figures that rest on the SRAMs' typical-only views are estimates (section 11).
 
-   ===========================================  ======================================================
-   File under ``build/pme/``                    Contents
-   ===========================================  ======================================================
-   ``final/pme.gds``                            layout, with the cells' layouts; the SRAMs as empty cells
-   ``views/pme.lef``                            abstract for the chip's floorplan and router
-   ``views/pme_slow.lib``, ``pme_fast.lib``     timing models at SS and FF, each written in its own session
-   ``final/pme.v``                              scan-inserted, routed netlist
-   ``final/pme.spef``                           parasitics of the routed block
-   ``constraints/func.sdc``, ``bist.sdc``,      constraints of the three modes (in the repository)
-   ``shift.sdc``
-   ===========================================  ======================================================
+2 Pin map
+=========
 
-The SRAM macros are the kit's ``fakeregfile_128x64`` and ``fakeram_256x64``, whose Liberty views are typical only.
-Their timing carries a 10% derate, and every figure that rests on them is an estimate.
+The signal pins stand on the four edges as listed below, in the order of the floorplan. A span runs along the edge
+from the die's lower left corner (x along the south and north edges, y along the west and east edges), in um between
+the first and last pin centres. Each tier bus sits on the same span of its edge, so the north and south buses face
+each other across the copy-buffer row.
 
-The worst hold slack inside the block is +5.1 ps at FF (runs R05 and R06). The timing models give the block's paths
-from and to its ports only, so a chip that times the block flat, with its own clock arrival and parasitics at the
-block's edge, should judge hold at the block's internal registers there as well: a few ps of difference take that
-margin.
+.. table:: Pin map
 
-2 Chip-level rules
-==================
+   ====================================  ======  =====  ====================  =====
+   Group                                 Edge    Layer  Span (um)             Pins
+   ====================================  ======  =====  ====================  =====
+   ``acc_in_*``                          west    M4     1.308 to 28.380       66
+   ``acc_out_*``, with the drain pair    west    M4     28.764 to 56.700      68
+   ``mmu_req_*``                         west    M4     57.084 to 110.844     130
+   ``mmu_ack_*``                         west    M4     111.228 to 114.972    10
+   ``mmu_replay_*``                      west    M4     115.404 to 142.908    67
+   ``tiera_cmd_*``                       south   M5     11.196 to 31.260      57
+   ``tiera_rdata_*``, ``tiera_wdone_*``  south   M5     31.596 to 143.772     531
+   ``tiera_wdata``                       south   M7     40.272 to 143.760     512
+   ``tierb_cmd_*``                       north   M5     11.196 to 31.260      57
+   ``tierb_rdata_*``, ``tierb_wdone_*``  north   M5     31.596 to 143.772     531
+   ``tierb_wdata``                       north   M7     40.272 to 143.760     512
+   ``scan_in``                           east    M6     1.360 to 8.976        16
+   ``scan_out``                          east    M6     9.488 to 17.168       16
+   ``test_mode``, ``scan_en``            east    M6     17.680 to 18.192      2
+   ``bist_*``                            east    M6     18.704 to 20.240      4
+   ``core_clk``                          east    M6     20.752                1
+   ``core_rst_n``, ``axi_rst_n``         east    M6     21.264 to 21.776      2
+   ``axi_clk_phase``                     east    M6     22.288                1
+   ``desc_*``                            east    M6     22.800 to 88.720      130
+   ``s_axi_*``                           east    M6     89.232 to 142.864     106
+   ====================================  ======  =====  ====================  =====
 
-The chip must keep the rules below, which the block relies on.
+The write-completion pins of each tier (``wdone``, 9 pins) stand among the read-data pins, between 35.196 and
+38.076 um. The 2,819 signal pins of the abstract match the routed layout on edge and layer (``make check-lef``).
 
-1. ``axi_clk_phase`` comes from the chip's clock controller, high in the core cycle before each AXI edge, and the
-   AXI4-Lite master takes its clock from the same phase (interface specification, section 1).
-2. At power-on both ``core_rst_n`` and ``axi_rst_n`` are asserted together, so that the epoch starts at 0.
-3. A core reset is asserted only with the partition's translated traffic stopped, so that no access translated before
-   the reset waits at ``acc_in`` (interface specification, section 8.2).
-4. The MMU keeps the rules of section 6.3 of the interface specification, and the logic after ``acc_out`` answers
-   the drain of section 5.4.
-5. The static test pins (``test_mode``, ``scan_en``, ``bist_mode``) change only between modes.
+The supply pins are listed below. The abstract obstructs M1 to M7 over the whole outline and M8 where the block's
+own straps run, and leaves M9 free outside the supply pins.
 
-The block's share of the static IR-drop limit is set at the block level by the specification's 3% per rail at SS.
-Because the drops of the chip's grid and the block's grid add, the chip's own grid must be budgeted so that its drop
-at the block's M9 pins plus the block's drop stays within the chip's limit. The block's measured drop is in the
-README's table.
+.. table:: Supply pins
 
-3 Scan chains
+   =====  =====  ======  ==========================================================================
+   Net    Layer  Shapes  Use
+   =====  =====  ======  ==========================================================================
+   VDD    M9     26      0.63 V at SS, strap pins across the whole block, to be joined by the chip's M9
+   VSS    M9     25      ground, interleaved with VDD
+   =====  =====  ======  ==========================================================================
+
+3 Clocking
+==========
+
+The chip drives one clock pin, ``core_clk``. The block makes ``axi_clk`` from it with its own clock gate, and scan
+shift uses the same pin at 100 MHz. The clocks are listed below.
+
+.. table:: Clocks at the chip
+
+   ==============  ============  =========  ================================================================
+   Clock           Pin           Period     Use
+   ==============  ============  =========  ================================================================
+   ``core_clk``    ``core_clk``  1.111 ns   func and bist modes
+   ``axi_clk``     none          2.222 ns   made inside by the clock gate, passes every second core edge
+   ``scan_clk``    ``core_clk``  10.0 ns    shift mode, the clock gate then passes every edge
+   ==============  ============  =========  ================================================================
+
+The block's clock tree is built and balanced inside the block. The insertion delay from the ``core_clk`` pin to the
+registers and the skew between them are listed below. A chip that balances its own tree against the block uses the
+insertion delay of the corner it times, which the timing models also give (section 9).
+
+.. table:: Clock tree of the block
+
+   ======  ==================================  ==========================
+   Corner  Mean insertion delay, ``core_clk``  Mean insertion, ``axi_clk``
+   ======  ==================================  ==========================
+   SS      222 ps                              227 ps
+   TT      165 ps                              161 ps
+   FF      132 ps                              124 ps
+   ======  ==================================  ==========================
+
+The skew between registers is 16.7 ps at SS and the clock slew at most 34 ps.
+
+``axi_clk_phase`` is the enable of the AXI clock gate, taken without a register. The chip's clock controller drives
+it high in the core cycle before each AXI edge, and the AXI4-Lite master takes its clock from the same phase. The
+phase is timed like any input on ``core_clk``: it must settle at most 445 ps after the ``core_clk`` edge, and must not
+change earlier than that edge, both counted at the block's mean register clock arrival (the reference of every port
+budget). The clock gate's setup and hold checks then judge it. The models give the setup and hold of the pin against
+``core_clk``, as listed below for an input slew of 5 ps.
+
+.. table:: axi_clk_phase against core_clk
+
+   ======  ========  ========
+   Corner  Setup     Hold
+   ======  ========  ========
+   SS      35.8 ps   15.1 ps
+   TT      19.7 ps   14.5 ps
+   FF      7.3 ps    15.4 ps
+   ======  ========  ========
+
+4 Resets
+========
+
+Each domain has its own reset pin, ``core_rst_n`` for the core clock and ``axi_rst_n`` for the AXI clock, both
+asynchronous and active low. Each pin passes a two-stage synchronizer of its own domain. One flop after the
+synchronizer resets the domain's logic and a second makes its port enable, which every ready and valid output of the
+domain is ANDed with. The sequence is listed below in edges of the domain's own clock, with edge 1 the first that
+samples the pin's new level.
+
+.. table:: Reset sequence of each domain
+
+   ======  ===========================================  ===========================================
+   Edge    Assertion                                    Release
+   ======  ===========================================  ===========================================
+   1       first stage takes the low level              first stage takes the high level
+   2       synchronized level low                       synchronized level high
+   3       logic reset and port enable fall             logic leaves reset, port enable stays low
+   4       logic cleared                                port enable rises
+   5       no transfer                                  first transfer can complete
+   ======  ===========================================  ===========================================
+
+The chip keeps the rules below.
+
+1. At power-on both pins are asserted together for at least 4 edges of each clock, so that the epoch starts at 0.
+   ``axi_clk_phase`` must toggle meanwhile, or the AXI domain sees no edge.
+2. A core reset alone is asserted only with the partition's translated traffic stopped (interface specification,
+   section 8.2). After its release the block sends an abort to the MMU and takes no access or descriptor until the
+   abort is acknowledged.
+3. An AXI reset alone resets the AXI4-Lite master with it (interface specification, section 8.4). The core domain
+   continues.
+
+5 Modes
+=======
+
+The mode is set by three static test pins, as listed below. They change only while the block is idle between
+modes, never within a mode.
+
+.. table:: Modes and test pins
+
+   =======  =============  ===========  =============  ================================================
+   Mode     ``test_mode``  ``scan_en``  ``bist_mode``  Function
+   =======  =============  ===========  =============  ================================================
+   func     0              0            0              normal operation
+   shift    1              1            0              scan shift at 100 MHz
+   capture  1              0            0              one capture edge of the scan test
+   bist     0              0            1              memory BIST at 900 MHz, functional ports closed
+   =======  =============  ===========  =============  ================================================
+
+Entry to and exit from each test mode follow the steps below.
+
+1. Scan test. With the clock stopped, ``test_mode`` goes to 1, then ``scan_en`` to 1. Shift and capture alternate
+   (section 7). After the test both resets are asserted together as at power-on, then ``test_mode`` and ``scan_en``
+   return to 0 before the release, because the scanned state means nothing to the function.
+2. BIST. With both domains out of reset and idle, ``bist_mode`` goes to 1, and ``acc_in_ready`` and ``desc_ready``
+   fall. The run follows section 6. Afterwards ``bist_mode`` returns to 0 and a core reset is applied, because the
+   macros then hold test patterns.
+
+6 Memory BIST
 =============
 
-Scan is inserted after the floorplan. Every flop except the two stages of each reset synchronizer is an ``SDFH``
-flop, whose only output is QN, so each stage inverts. The flops are stitched by location after global placement
-into 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. Shift runs at 100 MHz on ``core_clk`` with ``test_mode`` and
-``scan_en`` at 1, and the AXI clock gate then passes every edge. The chains are listed below as the placed design
-of the latest run gives them.
+The BIST controller tests all 14 macros at once with March C- in two data backgrounds, solid and checkerboard. The
+twelve two-port macros share one bus and the two single-port macros another. The procedure is as follows.
+
+1. Enter the bist mode (section 5) and wait 10 core cycles.
+2. Raise ``bist_start`` and hold it high. The run starts when the controller is idle.
+3. Wait for ``bist_done``. The run takes 5,124 core cycles from ``bist_start`` (run R11's bench, also on the routed
+   netlist), within the specification's 30,000.
+4. Read ``bist_fail``, high if any macro failed, and the register ``BIST_FAIL`` (offset 0x01C) over AXI4-Lite for the
+   failing macro. Both hold while ``bist_start`` stays high.
+5. Lower ``bist_start``. ``bist_done`` and ``bist_fail`` fall, and ``BIST_FAIL`` holds until the next run starts.
+
+The fail bits, their macros and places are listed below. The place is the lower left corner of the macro in the
+routed layout, in um from the die's origin. ``make handoff`` writes the same map as ``bist_map.csv``, traced from
+each fail bit through the routed netlist to its macro.
+
+.. table:: BIST map
+
+   ===  ==========================================  ====================  =================================  ===============
+   Bit  Instance                                    Macro                 Contents                           Place (x, y)
+   ===  ==========================================  ====================  =================================  ===============
+   0    ``copy.buffer[0].memory.macro``             fakeregfile_128x64    copy-buffer bytes 0 to 7           40.770, 56.160
+   1    ``copy.buffer[1].memory.macro``             fakeregfile_128x64    copy-buffer bytes 8 to 15          57.132, 56.160
+   2    ``copy.buffer[2].memory.macro``             fakeregfile_128x64    copy-buffer bytes 16 to 23         66.690, 56.160
+   3    ``copy.buffer[3].memory.macro``             fakeregfile_128x64    copy-buffer bytes 24 to 31         83.052, 56.160
+   4    ``copy.buffer[4].memory.macro``             fakeregfile_128x64    copy-buffer bytes 32 to 39         92.610, 56.160
+   5    ``copy.buffer[5].memory.macro``             fakeregfile_128x64    copy-buffer bytes 40 to 47         108.972, 56.160
+   6    ``copy.buffer[6].memory.macro``             fakeregfile_128x64    copy-buffer bytes 48 to 55         118.530, 56.160
+   7    ``copy.buffer[7].memory.macro``             fakeregfile_128x64    copy-buffer bytes 56 to 63         134.892, 56.160
+   8    ``held_queue.memory[0].entries.macro``      fakeregfile_128x64    held headers, entries 0 to 127     7.290, 75.600
+   9    ``held_queue.memory[1].entries.macro``      fakeregfile_128x64    next pointers, entries 0 to 127    23.652, 75.600
+   10   ``held_queue.memory[2].entries.macro``      fakeregfile_128x64    held headers, entries 128 to 255   7.290, 34.560
+   11   ``held_queue.memory[3].entries.macro``      fakeregfile_128x64    next pointers, entries 128 to 255  23.652, 34.560
+   12   ``desc_queue.bank[0].memory.macro``         fakeram_256x64        descriptor bits 63 to 0            152.982, 28.080
+   13   ``desc_queue.bank[1].memory.macro``         fakeram_256x64        descriptor bits 127 to 64          152.982, 75.600
+   ===  ==========================================  ====================  =================================  ===============
+
+7 Scan
+======
+
+Every flop of the block is a mux-D scan flop except the four stages of the two reset synchronizers, which are left
+out so that a scan load can never reach a domain's reset. The 11,154 scan flops form 16 chains, from ``scan_in[i]``
+to ``scan_out[i]``, stitched by location. The ASAP7 scan flop has only an inverting output, so every stage inverts.
+The chains are listed below.
 
 .. table:: Scan chains
 
-   ========  ==============  ===============  ======  ==================================================
-   Chain     Input           Output           Flops   Polarity at the output
-   ========  ==============  ===============  ======  ==================================================
-   0 to 6    ``scan_in[i]``  ``scan_out[i]``  697     inverted once per flop, so true after 697 stages
-   7         ``scan_in[7]``  ``scan_out[7]``  698     true after an even number of stages
-   8 to 14   ``scan_in[i]``  ``scan_out[i]``  697     as chains 0 to 6
-   15        ``scan_in[15]`` ``scan_out[15]`` 698     as chain 7
-   ========  ==============  ===============  ======  ==================================================
+   ========  ======  ============================================
+   Chain     Flops   Output against the bit shifted in
+   ========  ======  ============================================
+   0 to 6    697     inverted
+   7         698     true
+   8 to 14   697     inverted
+   15        698     true
+   ========  ======  ============================================
 
-The order of the flops in each chain is written by ``make place`` to ``build/pme/scan_stitch/chains.map``, one
-flop a line from the input end. A chain of an odd length delivers the complement of the shifted-in bit.
+The protocol is as follows.
 
-4 BIST map
-==========
+1. Shift. ``test_mode`` and ``scan_en`` at 1, ``bist_mode`` at 0, and ``core_clk`` at up to 100 MHz. Every flop
+   shifts on the rising edge, and the AXI clock gate passes every edge. A chain loads in 698 edges.
+2. Capture. ``scan_en`` falls with the clock stopped, one ``core_clk`` pulse captures, and ``scan_en`` rises again
+   before the next shift. ``test_mode`` stays at 1. The capture edge is timed only at the shift clock's period, so
+   the scan test is not at speed.
+3. The scan inputs and outputs have a budget of 4 ns on the 10 ns clock. ``scan_out`` is unknown after a functional
+   reset until the first shift, since scan flops have no reset.
 
-A BIST run is started by ``bist_start`` with ``bist_mode`` at 1 (interface specification, section 10). It tests
-all 14 macros in parallel and ends in 5,124 core cycles. The fail bit of each macro, as read in ``BIST_FAIL``, is
-listed below with the macro's instance and its place in the placed design of the latest run (lower left corner,
-in um from the die's origin).
+``make handoff`` writes the order of every chain, one flop a line from the scan input, as ``scan_chains.txt``,
+traced through the routed netlist. The routed netlist's chains are shifted through in simulation by
+``make own-checks`` (scan-shift).
 
-.. table:: BIST fail bits
+8 Power and IR drop
+===================
 
-   ========  ==========================================  ==================================  ===============
-   Bit       Instance                                    Contents                            Place (x, y)
-   ========  ==========================================  ==================================  ===============
-   0 to 7    ``copy.buffer[k].memory.macro``             copy-buffer bytes 8k to 8k+7        row at y 56.16
-   8         ``held_queue.memory[0].entries.macro``      held headers, entries 0 to 127      7.29, 75.60
-   9         ``held_queue.memory[1].entries.macro``      next pointers, entries 0 to 127     23.65, 75.60
-   10        ``held_queue.memory[2].entries.macro``      held headers, entries 128 to 255    7.29, 34.56
-   11        ``held_queue.memory[3].entries.macro``      next pointers, entries 128 to 255   23.65, 34.56
-   12        ``desc_queue.bank[0].memory.macro``         descriptor bits 63 to 0             152.98, 28.08
-   13        ``desc_queue.bank[1].memory.macro``         descriptor bits 127 to 64           152.98, 75.60
-   ========  ==========================================  ==================================  ===============
+The block's supply is 0.63 V at SS. Its workload power is 120.1 mW at SS, of which 2.1 mW is leakage. The
+macros' share rests on the specification's estimates of 3 mW per two-port and 2 mW per 256x64 macro and on their
+typical-only views, so the figure is an estimate. The static IR drop inside the block is 1.79% on VDD and 1.68% on VSS at SS, with ideal supplies at the block's M9
+pins. The specification allows 3% per rail, shared between the levels because their drops add. The chip's grid must
+therefore deliver the supply at the block's M9 pins within 1.2% on VDD and 1.3% on VSS, or the chip must budget the
+two levels otherwise.
 
-The copy-buffer macros stand in one row from west to east in the order of k, macro 0 at x 40.77 and macro 7 at
-x 134.89, each 8.36 um wide, with the macros of each pair mirrored to share one pin channel.
+9 Views and constraints
+=======================
+
+``make handoff`` builds the package below into ``build/pme/handoff/`` from the routed layout, with a ``MANIFEST`` that
+gives each file's size, SHA-256 and the commit it was built from. Nothing of it is committed.
+
+.. table:: Hand-off package
+
+   ==================================  ===========================================================================
+   File                                Contents
+   ==================================  ===========================================================================
+   ``pme.gds``                         layout with the cells' layouts, the SRAMs as empty cells
+   ``pme.lef``                         abstract: pins, M9 supply pins, obstructions on M1 to M7 and M8's straps
+   ``pme_slow.lib``                    timing model at SS, functional mode
+   ``pme_typical.lib``                 timing model at TT, functional mode
+   ``pme_fast.lib``                    timing model at FF, functional mode
+   ``pme.v``                           scan-inserted routed netlist
+   ``pme.spef``                        parasitics of the routed block, one extraction for every corner
+   ``pme_func.sdc``                    standalone constraints of the functional mode
+   ``pme_shift.sdc``                   standalone constraints of scan shift
+   ``pme_bist.sdc``                    standalone constraints of the BIST mode
+   ``scan_chains.txt``                 chain order, one flop a line from each scan input
+   ``bist_map.csv``                    fail bit, macro, contents and place of each macro
+   ==================================  ===========================================================================
+
+The views go together as listed below.
+
+.. table:: Views by use
+
+   ===================================  =============================================================================
+   Use                                  Files
+   ===================================  =============================================================================
+   Chip floorplan and routing           ``pme.lef``, then ``pme.gds`` at the merge
+   Chip timing, block as a hard macro   ``pme_slow.lib``, ``pme_typical.lib``, ``pme_fast.lib`` with the chip's SDC
+   Timing of the block alone            ``pme.v``, ``pme.spef`` and the SDC of the mode, one corner a session
+   Scan and BIST test                   ``scan_chains.txt``, ``bist_map.csv``, ``pme_shift.sdc``, ``pme_bist.sdc``
+   ===================================  =============================================================================
+
+The timing models are written from the functional mode's constraints, with ``test_mode``, ``scan_en`` and
+``bist_mode`` held at 0, so these three pins have no timing arcs. Each corner's model is written in a session of
+its own, without the constraints' driving cell, so that the chip times its own drivers into the block's pins. The
+same models serve the chip's timing of the other two modes. In BIST mode the ports keep the clocks and budgets of
+the functional mode, and the BIST controller runs inside the block. In scan shift the chip times ``scan_in`` and
+``scan_out``, whose arcs the models keep, against its scan clock of 10 ns, and the other ports stay static. The
+standalone SDC of each mode states the block's own budgets in plain numbers for either use.
+
+The standalone SDC files are written by ``make sdc`` from the routed database after the clock tree, from the mode
+files in ``constraints/``, which remain the source for sign-off. They hold the clocks with the generated AXI clock on
+the clock gate's output pin, the uncertainty, the derates, the case analysis, the port delays as numbers, the
+drivers, the loads and the two reset exceptions, each under its reason. Every port delay counts from the clock
+arrival at one register of the block's tree, named by ``-reference_pin``, the register nearest the mean arrival at
+both SS and FF (``seq.free_slots[3]`` for ``core_clk`` and ``regs.s_axi_rdata[25]`` for ``axi_clk``). The reset pins
+also get a zero input delay, which the mode files leave out, so that a timer counts their synchronizers' first
+stages as constrained. Read back in OpenSTA on the routed netlist and its extraction, one corner a session, every
+file loads with no unmatched object and leaves no endpoint unconstrained (``make sdc-check``). The worst slack is
+listed below beside the sign-off's.
+
+.. table:: Worst slack with the standalone SDC, against the sign-off of run R11 on the same layout
+
+   ======  ======  ==============  ==============  ==============  ==============
+   Mode    Corner  Setup           Sign-off setup  Hold            Sign-off hold
+   ======  ======  ==============  ==============  ==============  ==============
+   func    SS      +65.2 ps        +67.2 ps        +15.7 ps        +14.6 ps
+   func    TT      +178.2 ps       +180.0 ps       +12.4 ps        +11.9 ps
+   func    FF      +229.8 ps       +229.8 ps       +6.2 ps         +5.1 ps
+   shift   SS      +589.6 ps       +590.0 ps       +15.7 ps        +14.6 ps
+   shift   TT      +606.4 ps       +606.6 ps       +12.4 ps        +11.7 ps
+   shift   FF      +615.3 ps       +615.5 ps       +6.2 ps         +5.2 ps
+   bist    SS      +65.2 ps        +67.2 ps        +15.7 ps        +14.6 ps
+   bist    TT      +178.2 ps       +180.0 ps       +12.4 ps        +11.9 ps
+   bist    FF      +237.7 ps       +238.5 ps       +6.2 ps         +5.1 ps
+   ======  ======  ==============  ==============  ==============  ==============
+
+The differences, within 2 ps, come from two sources. The sign-off extracts its own parasitics for each corner, and
+picks the reference register for each corner alone, where one SDC must serve all three. With the sign-off's
+parasitics and its SS reference register, the same read-back gives the sign-off's +67.2 and +14.6 ps exactly. Shift
+mode's worst setup path is the reset pins' maximum delay of 636 ps. Its ``scan_clk`` paths have about 5.4 ns of
+slack.
+
+In shift mode ``test_mode`` holds the AXI clock gate open. The kit's Liberty describes the gate's clock arcs under a
+condition on its enables, and OpenSTA drops them when that condition is held by case analysis, so no edge passes the
+gate and the ``s_axi_*`` registers are left untimed. The read-back therefore uses a run-time copy of the kit's
+libraries with that condition taken off the gate's output, as the sign-off times it. A chip that times shift mode
+with the kit's libraries unchanged must do the same.
+
+10 Chip-level rules
+===================
+
+The chip must keep the rules below, which the block relies on.
+
+1. ``axi_clk_phase`` and the AXI4-Lite master follow section 3.
+2. Both resets are asserted together at power-on, and a core reset alone only with the partition's traffic stopped
+   (section 4).
+3. The MMU keeps the rules of section 6.3 of the interface specification, and the logic after ``acc_out`` answers
+   the drain of section 5.4.
+4. The static test pins change only between modes (section 5).
+5. The chip's supply drop at the block's M9 pins stays within the share of section 8.
+
+11 Known limits
+===============
+
+The limits below are known and stated in the run records.
+
+.. table:: Known limits
+
+   ====================================  =========================================================================
+   Limit                                 Effect
+   ====================================  =========================================================================
+   SRAM views typical only               macro timing carries a 10% derate, and macro paths, power and IR drop
+                                         are estimates
+   IR drop with ideal supplies           the chip's grid drop at the M9 pins comes on top (section 8)
+   Page time and the MMU's delivery      the page time of 1,044 cycles (run R06) holds where the MMU delivers a
+                                         page's kept-back old translations within about 192 cycles of its entry
+                                         write, and later delivery lengthens it (run R07, 1,062 on one seed)
+   Compare points on random cycles       the sign-off's rtl check rests 5 of 36,820 compare points (bits of
+                                         ``seq.free_slots``) on 20,000 random cycles, not a proof
+   Scan capture                          timed at the shift period only, no at-speed capture
+   Clock gate in shift mode              OpenSTA with the kit's unchanged Liberty passes no edge through the
+                                         AXI clock gate when ``test_mode`` holds it open (section 9)
+   Hold cells                            2,512 hold cells (213.6 um2), of which 1,031 are spare in every mode at
+                                         FF (run R09), and they are not yet recovered
+   ====================================  =========================================================================

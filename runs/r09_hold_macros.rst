@@ -117,3 +117,14 @@ Not run here were any change to the layout, the slow and typical corners in the 
 sign-off. The macro-clock and delay-cell figures are readings, not trials. ``make hold-report-fault`` failed on both
 of its cases, as it must. The slow libraries gave +15.20 ps against the sign-off's +5.15 ps, and all 2,512 cells
 timed without their delay left 1,196 more endpoints under the margin.
+
+Hold and the chip's timing
+==========================
+
+The integration notes had said that a chip timing the block flat might read hold inside the block a few ps
+differently. The block is handed off as a hard macro with its own routed clock tree, and the chip times it from
+the Liberty models, which hold only the paths from and to its ports. The paths between the block's registers and
+into its macros are closed at the block level, on the block's own tree and extraction, and no chip-level view
+reopens them. A chip's clock arrival at ``core_clk`` moves every register of the block alike. The sentence was
+therefore taken out, and no flat run was made. Each corner's model is written in a session with that corner
+alone, so the fast model's port arcs carry fast delays (``acc_in_valid`` hold 70.5 ps at FF, 84.2 ps at SS).
