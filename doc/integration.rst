@@ -102,20 +102,12 @@ The skew between registers is 16.7 ps at SS and the clock slew at most 34 ps.
 
 ``axi_clk_phase`` is the enable of the AXI clock gate, taken without a register. The chip's clock controller drives
 it high in the core cycle before each AXI edge, and the AXI4-Lite master takes its clock from the same phase. The
-phase is timed like any input on ``core_clk``: it must settle at most 445 ps after the ``core_clk`` edge, and must not
+phase is timed like any input on ``core_clk``. It must settle at most 445 ps after the ``core_clk`` edge, and must not
 change earlier than that edge, both counted at the block's mean register clock arrival (the reference of every port
-budget). The clock gate's setup and hold checks then judge it. The models give the setup and hold of the pin against
-``core_clk``, as listed below for an input slew of 5 ps.
-
-.. table:: axi_clk_phase against core_clk
-
-   ======  ========  ========
-   Corner  Setup     Hold
-   ======  ========  ========
-   SS      35.8 ps   15.1 ps
-   TT      19.7 ps   14.5 ps
-   FF      7.3 ps    15.4 ps
-   ======  ========  ========
+budget). The clock gate's setup and hold checks then judge it, and the sign-off times the pin in func and bist mode
+against that budget. The timing models carry the pin's setup and hold arcs against ``core_clk`` (at SS and the
+tables' smallest slews, 35.8 ps of setup and 15.1 ps of hold on a rising phase), so a chip times its controller's
+path into the pin from the models directly.
 
 4 Resets
 ========
