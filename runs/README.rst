@@ -26,6 +26,7 @@ area is that of cells, taps and macros without fill.
    R09    9f6971e     hold report (R06)    n/a       n/a        +5.8      n/a       n/a         n/a
    R10    5fcf186     bench, 16 seeds      n/a       n/a        n/a       n/a       n/a         n/a
    R11    04b2be0     sign-off, PASS       +67.2     0          +5.1      none      pass        13,359
+   R12    e86aaa8     sign-off, PASS       +67.2     0          +5.1      none      pass        13,359
    =====  ==========  ===================  ========  =========  ========  ========  ==========  =============
 
 \* before repair, by ideal clocks and fan-out wires. \** at 33 slots, with macros, as synthesized.
@@ -55,6 +56,8 @@ The records are listed below.
    R10    ``r10_workload_seeds.rst``    the page time is 1,043 cycles on all 16 seeds, within the goal
    R11    ``r11_signoff_clean.rst``     ``make signoff`` from a clean checkout: SIGNOFF PASS with the
                                         die-area goal, figures equal to R06's
+   R12    ``r12_release.rst``           release 1.0: ``make signoff`` and ``make handoff`` from a clean
+                                        checkout, with the view checks, SIGNOFF PASS and the package built
    =====  ============================  ====================================================================
 
 R02 ran from a copy of the synthesized netlist of 32 slots with a constraints file that differed from the committed
