@@ -15,8 +15,9 @@ and its supply pins on M9. Every port is registered inside the block, and every 
 two flop outputs (section 4). The ports, messages and registers are specified in the Ajuga-PME interface
 specification. This datasheet gives what chip integration and the test team need beyond it.
 
-Unless a figure names another run, the figures below come from run R11, the sign-off of a clean checkout, whose
-layout equals that of runs R05 and R06. Figures that rest on the SRAMs' typical-only views are estimates (section 11).
+Unless a figure names another run, the figures below come from run R12, the release sign-off of a clean checkout,
+whose layout equals that of runs R05, R06 and R11. Figures that rest on the SRAMs' typical-only views are estimates
+(section 11).
 
 2 Pin map
 =========
@@ -174,7 +175,7 @@ twelve two-port macros share one bus and the two single-port macros another. The
 
 1. Enter the bist mode (section 5) and wait 10 core cycles.
 2. Raise ``bist_start`` and hold it high. The run starts when the controller is idle.
-3. Wait for ``bist_done``. The run takes 5,124 core cycles from ``bist_start`` (run R11's bench, also on the routed
+3. Wait for ``bist_done``. The run takes 5,124 core cycles from ``bist_start`` (run R12's bench, also on the routed
    netlist), within the specification's 30,000.
 4. Read ``bist_fail``, high if any macro failed, and the register ``BIST_FAIL`` (offset 0x01C) over AXI4-Lite for the
    failing macro. Both hold while ``bist_start`` stays high.
@@ -305,7 +306,7 @@ stages as constrained. Read back in OpenSTA on the routed netlist and its extrac
 file loads with no unmatched object and leaves no endpoint unconstrained (``make sdc-check``). The worst slack is
 listed below beside the sign-off's.
 
-.. table:: Worst slack with the standalone SDC, against the sign-off of run R11 on the same layout
+.. table:: Worst slack with the standalone SDC, against the sign-off of run R12 on the same layout
 
    ======  ======  ==============  ==============  ==============  ==============
    Mode    Corner  Setup           Sign-off setup  Hold            Sign-off hold
