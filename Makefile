@@ -157,8 +157,10 @@ SIGNOFF_CORES  ?= 8
 PROJECT_CHECKS ?= check_floorplan check_floorplan_fault own-checks own-checks-faults \
                   check-lef check-lef-fault sdc-check sdc-check-fault
 
+# Release 1.0 first, then the hold-cell ECO on its routed layout (eco/hold.mk)
 signoff: final views $(PROJECT_CHECKS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory signoff-eco
 
 # ----------------------------------------------------------------------------
 # Continuous integration: bench, coverage and mutants on the RTL, the flow to
@@ -179,4 +181,5 @@ ci-early: place
 -include tests/checks.mk
 include flow/reports.mk
 include flow/sdc.mk
+include eco/hold.mk
 include flow/handoff.mk

@@ -7,19 +7,23 @@ ifeq ($(VIEW_CORNERS),)
 $(error flow/handoff.mk needs VIEW_CORNERS from the Makefile)
 endif
 
-HANDOFF           := $(BUILD)/handoff
-VIEW_DIR          := $(BUILD)/views
+# The package is built from the ECO's layout, release 1.1. Release 1.0's is
+# built with HANDOFF_LAYOUT=build/pme HANDOFF_RELEASE=1.0.
+HANDOFF_LAYOUT    ?= $(ECO_BUILD)
+HANDOFF_RELEASE   ?= 1.1
+HANDOFF           := $(HANDOFF_LAYOUT)/handoff
+HANDOFF_VIEWS     := $(HANDOFF_LAYOUT)/views
 HANDOFF_LEF       := $(FLOW_HOME)/platforms/asap7/lef
 HANDOFF_LEFS      := $(foreach vt,R L SL,$(HANDOFF_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                      $(HANDOFF_LEF)/fakeregfile_128x64.lef $(HANDOFF_LEF)/fakeram_256x64.lef
 HANDOFF_CHAINS    := $(shell awk '$$2 == "scan_chains" { print $$3 }' flow/settings.tcl)
 HANDOFF_TOLERANCE := $(shell awk '$$2 == "scan_tolerance" { print $$3 }' flow/settings.tcl)
-HANDOFF_SDC       := $(foreach mode,func shift bist,$(BUILD)/sdc/pme_$(mode).sdc)
+HANDOFF_SDC       := $(foreach mode,func shift bist,$(HANDOFF_LAYOUT)/sdc/pme_$(mode).sdc)
 
 HANDOFF_FILES     := $(addprefix $(HANDOFF)/,pme.gds pme.lef $(foreach corner,$(VIEW_CORNERS),pme_$(corner).lib) \
                      pme.v pme.spef $(notdir $(HANDOFF_SDC)) scan_chains.txt bist_map.csv)
 
-.PHONY: handoff check-lef check-lef-fault
+.PHONY: handoff handoff-sdc check-lef check-lef-fault
 
 # ----------------------------------------------------------------------------
 # Copies of the layout, views, netlist, parasitics and constraints
@@ -30,35 +34,41 @@ define handoff_copy
 	mv $@.tmp $@
 endef
 
-$(HANDOFF)/pme.gds: $(BUILD)/final/pme.gds
+$(HANDOFF)/pme.gds: $(HANDOFF_LAYOUT)/final/pme.gds
 	$(handoff_copy)
 
-$(HANDOFF)/pme.v: $(BUILD)/final/pme.v
+$(HANDOFF)/pme.v: $(HANDOFF_LAYOUT)/final/pme.v
 	$(handoff_copy)
 
-$(HANDOFF)/pme.spef: $(BUILD)/final/pme.spef
+$(HANDOFF)/pme.spef: $(HANDOFF_LAYOUT)/final/pme.spef
 	$(handoff_copy)
 
-$(HANDOFF)/pme.lef: $(VIEW_DIR)/pme.lef
+$(HANDOFF)/pme.lef: $(HANDOFF_VIEWS)/pme.lef
 	$(handoff_copy)
 
-$(HANDOFF)/pme_%.lib: $(VIEW_DIR)/pme_%.lib
+$(HANDOFF)/pme_%.lib: $(HANDOFF_VIEWS)/pme_%.lib
 	$(handoff_copy)
 
-$(HANDOFF)/pme_%.sdc: $(BUILD)/sdc/pme_%.sdc
-	$(handoff_copy)
+# The standalone constraints are written from the same layout first
+handoff-sdc:
+	$(MAKE) --no-print-directory sdc BUILD=$(HANDOFF_LAYOUT)
+
+$(HANDOFF)/pme_%.sdc: handoff-sdc
+	@mkdir -p $(@D)
+	cp $(HANDOFF_LAYOUT)/sdc/pme_$*.sdc $@.tmp
+	mv $@.tmp $@
 
 # ----------------------------------------------------------------------------
 # Scan chain order and BIST map, from the routed netlist
 # ----------------------------------------------------------------------------
-$(HANDOFF)/scan_chains.txt: $(BUILD)/final/pme.v $(BUILD)/scan_stitch/chains.map flow/chain_order.py flow/netlist.py
+$(HANDOFF)/scan_chains.txt: $(HANDOFF_LAYOUT)/final/pme.v $(BUILD)/scan_stitch/chains.map flow/chain_order.py flow/netlist.py
 	@mkdir -p $(@D)
 	$(PYTHON) flow/chain_order.py --netlist $< --lef $(HANDOFF_LEFS) --stitch-map $(BUILD)/scan_stitch/chains.map \
 		--chains $(HANDOFF_CHAINS) --tolerance $(HANDOFF_TOLERANCE) --out $@
 
-$(HANDOFF)/bist_map.csv: $(BUILD)/final/pme.v $(BUILD)/final/pme.def flow/bist_map.py flow/netlist.py
+$(HANDOFF)/bist_map.csv: $(HANDOFF_LAYOUT)/final/pme.v $(HANDOFF_LAYOUT)/final/pme.def flow/bist_map.py flow/netlist.py
 	@mkdir -p $(@D)
-	$(PYTHON) flow/bist_map.py --netlist $< --def $(BUILD)/final/pme.def --lef $(HANDOFF_LEFS) --out $@
+	$(PYTHON) flow/bist_map.py --netlist $< --def $(HANDOFF_LAYOUT)/final/pme.def --lef $(HANDOFF_LEFS) --out $@
 
 # ----------------------------------------------------------------------------
 # Package and manifest
@@ -69,14 +79,16 @@ handoff: $(HANDOFF_FILES) flow/manifest.py
 	@for file in $(HANDOFF)/*; do \
 	  case " $(HANDOFF_FILES) $(HANDOFF)/MANIFEST " in *" $$file "*) ;; *) echo "removing $$file"; rm -rf "$$file";; esac; \
 	done
-	$(PYTHON) flow/manifest.py --out $(HANDOFF)/MANIFEST $(HANDOFF_FILES)
+	$(PYTHON) flow/manifest.py --release $(HANDOFF_RELEASE) --out $(HANDOFF)/MANIFEST $(HANDOFF_FILES)
 	@cat $(HANDOFF)/MANIFEST
 
 # ----------------------------------------------------------------------------
 # Abstract against the routed DEF, and its fault cases
 # ----------------------------------------------------------------------------
 # The check takes the views as they stand and starts no flow step. A missing
-# file fails.
+# file fails. It checks release 1.0's layout unless LEF_LAYOUT names another.
+LEF_LAYOUT    ?= $(BUILD)
+VIEW_DIR      := $(LEF_LAYOUT)/views
 LEF_FAULT_DIR := $(VIEW_DIR)/lef_fault
 LEF_FINDINGS  := "FAIL size" "FAIL pin layer or edge: acc_in_header\[0\]" "FAIL pin counts" \
                  "FAIL supply layer: VDD" "FAIL obstruction: no OBS shape on M3" \
@@ -84,7 +96,7 @@ LEF_FINDINGS  := "FAIL size" "FAIL pin layer or edge: acc_in_header\[0\]" "FAIL 
                  "FAIL obstruction over supply pins"
 
 check-lef: tests/check_lef.py
-	$(PYTHON) tests/check_lef.py --lef $(VIEW_DIR)/pme.lef --def $(BUILD)/final/pme.def
+	$(PYTHON) tests/check_lef.py --lef $(VIEW_DIR)/pme.lef --def $(LEF_LAYOUT)/final/pme.def
 
 check-lef-fault: tests/check_lef.py tests/cases/lef_faults.sed tests/cases/lef_unparsed.sed
 	@mkdir -p $(LEF_FAULT_DIR)
@@ -95,7 +107,7 @@ check-lef-fault: tests/check_lef.py tests/cases/lef_faults.sed tests/cases/lef_u
 	  if cmp -s $(VIEW_DIR)/pme.lef $(LEF_FAULT_DIR)/$$case.lef; then echo "FAIL $@: $$case case changes nothing"; exit 1; fi; \
 	done
 	@for case in faults unparsed missing; do \
-	  if $(PYTHON) tests/check_lef.py --lef $(LEF_FAULT_DIR)/$$case.lef --def $(BUILD)/final/pme.def \
+	  if $(PYTHON) tests/check_lef.py --lef $(LEF_FAULT_DIR)/$$case.lef --def $(LEF_LAYOUT)/final/pme.def \
 	    > $(LEF_FAULT_DIR)/$$case.log 2>&1; then \
 	    echo "FAIL $@: the check passed the $$case case, see $(LEF_FAULT_DIR)/$$case.log"; exit 1; \
 	  fi; \

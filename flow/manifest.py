@@ -28,6 +28,7 @@ def git(*words):
 def main():
     parser = argparse.ArgumentParser(description="manifest of the hand-off files")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--release", required=True)
     parser.add_argument("files", nargs="+")
     args = parser.parse_args()
 
@@ -55,13 +56,14 @@ def main():
     temporary = args.out + ".tmp"
     with open(temporary, "w") as out:
         out.write("# Hand-off files of pme\n")
+        out.write(f"release {args.release}\n")
         out.write(f"commit {commit}\n")
         out.write(f"checkout {state}\n\n")
         out.write(f"{'file':24s} {'bytes':>12s}  sha256\n")
         for name, size, digest in rows:
             out.write(f"{name:24s} {size:12d}  {digest}\n")
     os.replace(temporary, args.out)
-    print(f"pass manifest: {len(rows)} files, commit {commit[:12]}, checkout {'modified' if changed else 'clean'}")
+    print(f"pass manifest: release {args.release}, {len(rows)} files, commit {commit[:12]}, checkout {'modified' if changed else 'clean'}")
     return 0
 
 

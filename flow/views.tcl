@@ -5,6 +5,11 @@
 source flow/load.tcl
 set corner $::env(CORNER)
 
+# Layout folder, release 1.0's unless the ECO's is given
+if {[info exists ::env(LAYOUT_DIR)]} {
+  set build_dir $::env(LAYOUT_DIR)
+}
+
 # Typical corner, for the hand-off models only
 dict set corner_libs typical {}
 foreach vt {R L SL} {

@@ -130,7 +130,8 @@ reset-x-fault: tests/cell_models.py $(RESET_BENCH) $(RTL_FILES) tests/cases/rese
 LAYOUT_DIR       := $(CHECKS_DIR)/layout
 LAYOUT_FAULT_DIR := $(CHECKS_DIR)/layout_fault
 LAYOUT_TIMEOUT   ?= 1200
-LAYOUT_RUN        = timeout $(LAYOUT_TIMEOUT) $(OPENROAD) -exit -threads $(THREADS) tests/layout_figures.tcl > $(1) 2>&1
+LAYOUT_RUN        = LAYOUT_DEF=$(FINAL_DIR)/pme.def LAYOUT_SPEF=$(FINAL_DIR)/pme.spef \
+	timeout $(LAYOUT_TIMEOUT) $(OPENROAD) -exit -threads $(THREADS) tests/layout_figures.tcl > $(1) 2>&1
 
 layout-figures: tests/layout_figures.tcl
 	$(call run_check,$(LAYOUT_DIR)/figures.log,$(call LAYOUT_RUN,$(LAYOUT_DIR)/figures.log),^pass layout figures)
