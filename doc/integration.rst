@@ -296,15 +296,38 @@ the functional mode, and the BIST controller runs inside the block. In scan shif
 standalone SDC of each mode states the block's own budgets in plain numbers for either use.
 
 The standalone SDC files are written by ``make sdc`` from the routed database after the clock tree, from the mode
-files in ``constraints/``, which remain the source for sign-off. They hold the clocks with the generated AXI clock on
-the clock gate's output pin, the uncertainty, the derates, the case analysis, the port delays as numbers, the
-drivers, the loads and the two reset exceptions, each under its reason. Every port delay counts from the clock
-arrival at one register of the block's tree, named by ``-reference_pin``, the register nearest the mean arrival at
-both SS and FF (``seq.free_slots[3]`` for ``core_clk`` and ``regs.s_axi_rdata[25]`` for ``axi_clk``). The reset pins
-also get a zero input delay, which the mode files leave out, so that a timer counts their synchronizers' first
-stages as constrained. Read back in OpenSTA on the routed netlist and its extraction, one corner a session, every
-file loads with no unmatched object and leaves no endpoint unconstrained (``make sdc-check``). The worst slack is
-listed below beside the sign-off's.
+files in ``constraints/``, which remain the source for sign-off. They hold the clocks with the generated AXI clock
+on the clock gate's output pin, the uncertainty, the derates, the case analysis, the port delays as numbers, the
+drivers, the loads and the two reset exceptions, each under its reason. The port delays are grouped as in the mode
+files, by interface and clock (access, MMU, tier A, tier B, descriptor, AXI4-Lite, and the clock phase with the
+test pins), each group under its label. A group has one command for each direction and for each of ``-max`` and
+``-min``, and a bus whose bits all share a command is named once (``tiera_rdata_data[*]``). In shift mode every
+port is in one group on ``scan_clk``. The drivers and the loads are one command each, over every input and every
+output. Every port delay counts from the clock arrival at one register of the block's
+tree, named by ``-reference_pin``, the register nearest the mean arrival at both SS and FF (``seq.free_slots[3]``
+for ``core_clk`` and ``regs.s_axi_rdata[25]`` for ``axi_clk``). The reset pins also get a zero input delay, which
+the mode files leave out, so that a timer counts their synchronizers' first stages as constrained, on two lines of
+their own. The files of the layout of run R12 are listed below.
+
+.. table:: Standalone SDC files of the layout of run R12
+
+   =================  ======  ===========  ===================  ======================
+   File               Lines   Port groups  Port delay commands  One-bit delays in them
+   =================  ======  ===========  ===================  ======================
+   ``pme_func.sdc``   181     7            28                   5,632
+   ``pme_shift.sdc``  130     1            4                    5,632
+   ``pme_bist.sdc``   181     7            28                   5,632
+   =================  ======  ===========  ===================  ======================
+
+``make sdc-check`` reads each file back in OpenSTA on the routed netlist and its extraction, with the kit's
+libraries unchanged and one corner a session. It fails on any message while the file is read, on any finding of
+``check_setup``, and on any of the 11,172 registers that is left without a clock or without a setup check at a data
+pin that no case analysis holds. The worst slack of that read-back on the layout of run R12 is listed below beside
+the sign-off's. The worst paths are the same as with the earlier files of one port bit a line, which were read with
+a copy of the libraries that took the clock gate's condition off. Both sets of files, written out again once by
+OpenSTA's ``write_sdc`` outside ``make``, give the same constraints but for the case analysis of ``test_mode`` in
+shift mode. For another layout of the block, such as an ECO, the make variables ``BUILD`` and ``SDC_SIGNOFF`` name
+its folder and its sign-off run.
 
 .. table:: Worst slack with the standalone SDC, against the sign-off of run R12 on the same layout
 
@@ -328,11 +351,17 @@ parasitics and its SS reference register, the same read-back gives the sign-off'
 mode's worst setup path is the reset pins' maximum delay of 636 ps. Its ``scan_clk`` paths have about 5.4 ns of
 slack.
 
-In shift mode ``test_mode`` holds the AXI clock gate open. The kit's Liberty describes the gate's clock arcs under a
-condition on its enables, and OpenSTA drops them when that condition is held by case analysis, so no edge passes the
-gate and the ``s_axi_*`` registers are left untimed. The read-back therefore uses a run-time copy of the kit's
-libraries with that condition taken off the gate's output, as the sign-off times it. A chip that times shift mode
-with the kit's libraries unchanged must do the same.
+In scan shift the mode files hold ``test_mode`` at 1, and its one load in the routed netlist is the AXI clock
+gate's SE pin. The kit's Liberty gives the gate's falling arc the condition ``(ENA) + (!ENA * SE)``, which SE at 1
+makes true, and OpenSTA then drops the gate's unconditional rising arc, so no rising edge reaches the 138 registers
+behind the gate. ``pme_shift.sdc`` therefore leaves ``test_mode`` free, with the reason written in its case
+analysis. The pin's budget of 4 ns then times the gate's setup and hold on SE, with 5.7 ns and 159 ps of slack in a
+read-back session at SS, and a free pin can only add paths. The fault case of ``make sdc-check-fault`` puts the
+case analysis back, and the read-back at SS then fails with 160 registers untimed, 137 of those behind the gate and
+23 core registers whose scan input comes from them. A generated clock on the gate's output, mastered by
+``scan_clk``, was tried as well. It times the registers, but OpenSTA finds no rising path through the gate for its
+source latency and starts it at 0 ps, which gives false hold violations of down to -52.3 ps at SS between the two
+clocks.
 
 10 Chip-level rules
 ===================
@@ -366,8 +395,10 @@ The limits below are known and stated in the run records.
    Compare points on random cycles       the sign-off's rtl check rests 5 of 36,820 compare points (bits of
                                          ``seq.free_slots``) on 20,000 random cycles, not a proof
    Scan capture                          timed at the shift period only, no at-speed capture
-   Clock gate in shift mode              OpenSTA with the kit's unchanged Liberty passes no edge through the
-                                         AXI clock gate when ``test_mode`` holds it open (section 9)
+   Clock gate in shift mode              OpenSTA with the kit's unchanged Liberty passes no rising edge through
+                                         the AXI clock gate while ``test_mode`` is held at 1, so
+                                         ``pme_shift.sdc`` leaves the pin free, and an SDC that holds it leaves
+                                         160 of the block's registers untimed (section 9)
    Hold cells                            2,512 hold cells (213.6 um2), of which 1,031 are spare in every mode at
                                          FF (run R09), and they are not yet recovered
    ====================================  =========================================================================

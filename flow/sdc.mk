@@ -10,18 +10,19 @@ SDC_CHECKS  := $(foreach mode,$(SDC_MODES),$(foreach corner,$(SDC_CORNERS),$(mod
 STA         ?= sta
 TCLSH       ?= tclsh
 SDC_TIMEOUT ?= 1800
-SDC_STA      = timeout $(SDC_TIMEOUT) $(STA) -no_init -no_splash -threads $(THREADS) -exit flow/sdc_readback.tcl
+SDC_SIGNOFF ?= build/signoff/pme
+SDC_STA      = BUILD_DIR=$(BUILD) SDC_SIGNOFF=$(SDC_SIGNOFF) timeout $(SDC_TIMEOUT) $(STA) -no_init -no_splash \
+               -threads $(THREADS) -exit flow/sdc_readback.tcl
 
 # The routed design is named by its absolute path, which no rule makes: a newer
 # database reruns these sessions, a missing one stops make, and make never
 # rebuilds it.
 SDC_ROUTED  := $(abspath $(BUILD)/final/pme.odb $(BUILD)/final/pme.spef)
 SDC_NETLIST := $(abspath $(BUILD)/final/pme.v $(BUILD)/final/pme.spef)
-SDC_SIGNOFF := build/signoff/pme
 
 .SECONDEXPANSION:
 .PHONY: sdc sdc-check sdc-check-fault sdc-compare sdc-fault-input-delay sdc-fault-port sdc-fault-error \
-	sdc-fault-reason sdc-fault-source
+	sdc-fault-reason sdc-fault-source sdc-fault-label sdc-fault-gate
 .NOTPARALLEL: sdc sdc-check-fault $(SDC_DIR)/slack.rpt $(SDC_DIR)/compare.rpt
 .SECONDARY: $(foreach mode,$(SDC_MODES),$(SDC_DIR)/work/$(mode)/raw.sdc)
 
@@ -30,7 +31,7 @@ SDC_SIGNOFF := build/signoff/pme
 # ----------------------------------------------------------------------------
 $(SDC_DIR)/work/%/raw.sdc: flow/sdc_write.tcl $(COMMON) $(CONSTRAINTS) $(SDC_ROUTED)
 	@mkdir -p $(@D)
-	MODE=$* $(PNR) $(PNR_FLAGS) flow/sdc_write.tcl > $(@D)/write.log 2>&1 || { tail -5 $(@D)/write.log; exit 1; }
+	MODE=$* BUILD_DIR=$(BUILD) $(PNR) $(PNR_FLAGS) flow/sdc_write.tcl > $(@D)/write.log 2>&1 || { tail -5 $(@D)/write.log; exit 1; }
 
 $(SDC_DIR)/pme_%.sdc: $(SDC_DIR)/work/%/raw.sdc flow/sdc_compose.tcl
 	$(TCLSH) flow/sdc_compose.tcl $* $(SDC_DIR)/work/$* $@
@@ -111,15 +112,25 @@ sdc-fault-error: $(SDC_DIR)/pme_func.sdc tests/cases/sdc_library_unknown.sed flo
 	  MODE=func CORNER=SS SDC_FILE=$(SDC_FAULT_DIR)/error/pme_func.sdc RESULT=$(SDC_FAULT_DIR)/error/func_SS.row \
 	  $(SDC_STA),^FAIL sdc readback func SS: read_sdc .*Error)
 
-# The sources are copied, and the reason is removed in the copy
+# sdc_source_fault: $(1) folder, $(2) sed case, $(3) mode file, $(4) line the failure must print. The func
+# constraints are composed again from copies of the mode files, one of them patched.
+define sdc_source_fault
+	@rm -rf $(SDC_FAULT_DIR)/$(1)
+	@mkdir -p $(SDC_FAULT_DIR)/$(1)/constraints
+	@cp constraints/*.sdc $(SDC_FAULT_DIR)/$(1)/constraints/
+	$(call sdc_patch,$(2),$(3),$(SDC_FAULT_DIR)/$(1)/$(3))
+	$(call sdc_expect_failure,$(SDC_FAULT_DIR)/$(1)/compose.log,\
+	  SDC_SOURCES=$(SDC_FAULT_DIR)/$(1) $(TCLSH) flow/sdc_compose.tcl func $(SDC_DIR)/work/func \
+	  $(SDC_FAULT_DIR)/$(1)/pme_func.sdc,$(4))
+endef
+
+# The reason of one exception is removed
 sdc-fault-reason: $(SDC_DIR)/work/func/raw.sdc tests/cases/sdc_reason_removed.sed flow/sdc_compose.tcl
-	@rm -rf $(SDC_FAULT_DIR)/reason
-	@mkdir -p $(SDC_FAULT_DIR)/reason/constraints
-	@cp constraints/*.sdc $(SDC_FAULT_DIR)/reason/constraints/
-	$(call sdc_patch,tests/cases/sdc_reason_removed.sed,constraints/common.sdc,$(SDC_FAULT_DIR)/reason/constraints/common.sdc)
-	$(call sdc_expect_failure,$(SDC_FAULT_DIR)/reason/compose.log,\
-	  SDC_SOURCES=$(SDC_FAULT_DIR)/reason $(TCLSH) flow/sdc_compose.tcl func $(SDC_DIR)/work/func \
-	  $(SDC_FAULT_DIR)/reason/pme_func.sdc,exception without a written reason)
+	$(call sdc_source_fault,reason,tests/cases/sdc_reason_removed.sed,constraints/common.sdc,exception without a written reason)
+
+# The label of one port group is removed
+sdc-fault-label: $(SDC_DIR)/work/func/raw.sdc tests/cases/sdc_label_removed.sed flow/sdc_compose.tcl
+	$(call sdc_source_fault,label,tests/cases/sdc_label_removed.sed,constraints/ports.sdc,port group without a label)
 
 sdc-fault-source: $(SDC_DIR)/work/func/raw.sdc tests/cases/sdc_helper_sourced.sed flow/sdc_compose.tcl
 	@rm -rf $(SDC_FAULT_DIR)/sourced
@@ -129,5 +140,13 @@ sdc-fault-source: $(SDC_DIR)/work/func/raw.sdc tests/cases/sdc_helper_sourced.se
 	$(call sdc_expect_failure,$(SDC_FAULT_DIR)/sourced/compose.log,\
 	  $(TCLSH) flow/sdc_compose.tcl func $(SDC_FAULT_DIR)/sourced $(SDC_FAULT_DIR)/sourced/pme_func.sdc,names the path /opt)
 
-sdc-check-fault: sdc-fault-input-delay sdc-fault-port sdc-fault-error sdc-fault-reason sdc-fault-source
+# The shift constraints hold test_mode at 1 again, as the mode files do
+sdc-fault-gate: $(SDC_DIR)/pme_shift.sdc tests/cases/sdc_gate_test_held.sed flow/sdc_readback.tcl
+	$(call sdc_patch,tests/cases/sdc_gate_test_held.sed,$<,$(SDC_FAULT_DIR)/gate/pme_shift.sdc)
+	$(call sdc_expect_failure,$(SDC_FAULT_DIR)/gate/readback.log,\
+	  MODE=shift CORNER=SS SDC_FILE=$(SDC_FAULT_DIR)/gate/pme_shift.sdc RESULT=$(SDC_FAULT_DIR)/gate/shift_SS.row \
+	  $(SDC_STA),^FAIL sdc readback shift SS: .*registers unclocked or untimed: [1-9])
+
+sdc-check-fault: sdc-fault-input-delay sdc-fault-port sdc-fault-error sdc-fault-reason sdc-fault-source \
+	sdc-fault-label sdc-fault-gate
 	@echo "sdc-check-fault passed: every fault case failed"

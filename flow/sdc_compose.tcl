@@ -38,6 +38,9 @@ set called      {}
 set references  {}
 set exceptions  {}
 set additions   {}
+set releases    {}
+set budgets     {}
+set design_ports {}
 set recorded_mode ""
 foreach line [split [read_file $folder/record.txt] \n] {
   if {$line eq ""} continue
@@ -47,8 +50,11 @@ foreach line [split [read_file $folder/record.txt] \n] {
     units     { lassign $rest time_unit capacitance_unit }
     sourced   { lappend files [lindex $rest 0] }
     called    { dict set called [lindex $rest 0] 1 }
+    ports     { set design_ports [lindex $rest 0] }
+    budget    { lappend budgets $rest }
     exception { lappend exceptions $rest }
     added     { lappend additions $rest }
+    released  { lappend releases $rest }
     reference {
       lassign $rest clock pin
       if {[dict exists $references $clock] && [dict get $references $clock] ne $pin} {
@@ -99,8 +105,7 @@ set sections {
   "Clock margins"     {set_clock_uncertainty}
   "On-chip variation" {set_timing_derate}
   "Case analysis"     {set_case_analysis set_logic_zero set_logic_one}
-  "Input delays"      {set_input_delay}
-  "Output delays"     {set_output_delay}
+  "Port delays"       {set_input_delay set_output_delay}
   "Drivers"           {set_driving_cell set_input_transition}
   "Loads"             {set_load}
   "Design rules"      {set_max_transition set_max_capacitance set_max_fanout}
@@ -141,6 +146,15 @@ foreach addition $additions {
   }
 }
 
+foreach release $releases {
+  lassign $release reason lines
+  foreach line $lines {
+    if {$line in $commands} {
+      finding "released case analysis still in the written constraints: $line"
+    }
+  }
+}
+
 set content [dict create]
 dict set content "Design and units" [list "set_units -time $time_unit -capacitance $capacitance_unit"]
 set exception_lines {}
@@ -174,40 +188,11 @@ foreach word [dict keys $called] {
 }
 
 # ----------------------------------------------------------------------------
-# Reference pins of the port delays
+# Comments above a call in the mode files
 # ----------------------------------------------------------------------------
-set delay_count [dict create]
-set delay_lines {}
-foreach title {"Input delays" "Output delays"} {
-  if {[dict exists $content $title]} {
-    lappend delay_lines {*}[dict get $content $title]
-  }
-}
-foreach line $delay_lines {
-  if {![regexp {\-clock \[get_clocks \{([^\}]*)\}\]} $line -> clock]} {
-    finding "port delay without a clock: $line"
-    continue
-  }
-  if {![dict exists $references $clock]} continue
-  dict incr delay_count $clock
-  set pin ""
-  regexp {\-reference_pin \[get_pins \{([^\}]*)\}\]} $line -> pin
-  if {$pin ne [dict get $references $clock]} {
-    finding "port delay of $clock with reference pin '$pin', the mode files give '[dict get $references $clock]': $line"
-  }
-}
-dict for {clock pin} $references {
-  if {![dict exists $delay_count $clock]} {
-    finding "no port delay counts from the arrival of $clock"
-  }
-}
-
-# ----------------------------------------------------------------------------
-# Exceptions and their reasons
-# ----------------------------------------------------------------------------
-# The reason is the comment block above the call. Variable settings between
-# the comments and the call are passed over, and at least one sentence is needed.
-proc reason_of {file line} {
+# The comment block above the call, passing over variable settings between the
+# comments and the call
+proc comments_above {file line} {
   set lines [split [read_file $::sources/$file] \n]
   set comments {}
   for {set index [expr {$line - 2}]} {$index >= 0} {incr index -1} {
@@ -219,29 +204,203 @@ proc reason_of {file line} {
       break
     }
   }
+  return $comments
+}
+
+# A reason holds at least one sentence
+proc reason_of {file line} {
+  set comments [comments_above $file $line]
   if {![llength [lsearch -all -regexp $comments {\.$}]]} {
     return {}
   }
   return $comments
 }
 
-# Line of a call in the file that the session read directly
-proc line_of {file command} {
-  set first [string trim [lindex [split $command \n] 0]]
-  set found [lsearch -all -exact [lmap text [split [read_file $::sources/$file] \n] { string trim $text }] $first]
-  if {[llength $found] != 1} {
-    return 0
+# File and line of a recorded call. A call in the file that the session read
+# directly is found by its text, and line 0 means not found.
+proc call_site {type file line command} {
+  if {$type eq "source"} {
+    return [list $file $line]
   }
-  return [expr {[lindex $found 0] + 1}]
+  set first [string trim [lindex [split $command \n] 0]]
+  set found [lsearch -all -exact [lmap text [split [read_file $::sources/$::top] \n] { string trim $text }] $first]
+  if {[llength $found] != 1} {
+    return [list $::top 0]
+  }
+  return [list $::top [expr {[lindex $found 0] + 1}]]
 }
 
+# ----------------------------------------------------------------------------
+# Port delays by interface
+# ----------------------------------------------------------------------------
+# Each port budget call of the mode files is a group, labelled by the comments
+# above the call.
+set group_of [dict create]
+set group_labels {}
+foreach budget $budgets {
+  lassign $budget type file line command ports
+  lassign [call_site $type $file $line $command] file line
+  if {$line == 0} {
+    finding "budget call '$command' not found in $file"
+    continue
+  }
+  set label [comments_above $file $line]
+  if {![llength $label]} {
+    finding "$file line $line: port group without a label: $command"
+  }
+  foreach port $ports {
+    if {[dict exists $group_of $port]} {
+      finding "port $port in two port groups"
+    }
+    dict set group_of $port [llength $group_labels]
+  }
+  lappend group_labels $label
+}
+
+proc comment {sentences} {
+  return [join [lmap sentence $sentences { string cat "# " $sentence }] \n]
+}
+
+# Values without trailing zeros
+proc plain_number {value} {
+  if {[string first . $value] >= 0} {
+    set value [string trimright [string trimright $value 0] .]
+  }
+  return $value
+}
+
+# The ports of a delay with identical value, clock, reference pin and options
+# share one command.
+set delay_lines {}
+if {[dict exists $content "Port delays"]} {
+  set delay_lines [dict get $content "Port delays"]
+}
+set delay_count [dict create]
+set delays [dict create]
+set slots [dict create]
+foreach line $delay_lines {
+  if {![regexp {^(set_input_delay|set_output_delay) (\S+) (.*) \[get_ports \{([^\}]*)\}\]$} $line -> command value options port]} {
+    finding "port delay not parsed: $line"
+    continue
+  }
+  set clock ""
+  set pin ""
+  regexp {\-clock \[get_clocks \{([^\}]*)\}\]} $options -> clock
+  regexp {\-reference_pin \[get_pins \{([^\}]*)\}\]} $options -> pin
+  set flags [regsub -all {\-(clock|reference_pin) \[get_\w+ \{[^\}]*\}\]} $options {}]
+  if {$clock eq ""} {
+    finding "port delay without a clock: $line"
+    continue
+  }
+  if {[regexp {[\[\]\{\}]} $flags] || [llength [lsearch -all -inline -not -regexp $flags {^-\w+$}]]} {
+    finding "port delay not parsed: $line"
+    continue
+  }
+  if {[dict exists $references $clock]} {
+    dict incr delay_count $clock
+    if {$pin ne [dict get $references $clock]} {
+      finding "port delay of $clock with reference pin '$pin', the mode files give '[dict get $references $clock]': $line"
+    }
+  }
+  if {![dict exists $group_of $port]} {
+    finding "port delay outside every port group: $line"
+    continue
+  }
+  set bound [lsearch -all -inline -regexp $flags {^-(min|max)$}]
+  set flags [lsearch -all -inline -not -regexp $flags {^-(min|max)$}]
+  dict incr slots [list $command $port $bound [lsearch -all -inline -not -exact $flags -add_delay]]
+  dict lappend delays [list [dict get $group_of $port] $command $bound [plain_number $value] $clock $pin $flags] $port
+}
+dict for {clock pin} $references {
+  if {![dict exists $delay_count $clock]} {
+    finding "no port delay counts from the arrival of $clock"
+  }
+}
+
+# -add_delay is kept only where a port has two delays of one kind
+set add_delay 0
+dict for {slot count} $slots {
+  if {$count > 1} {
+    set add_delay 1
+  }
+}
+
+# A bus whose every bit shares a command is named once
+set bus_width [dict create]
+foreach port $design_ports {
+  if {[regexp {^(.+)\[\d+\]$} $port -> bus]} {
+    dict incr bus_width $bus
+  }
+}
+proc port_names {ports} {
+  set names {}
+  set seen {}
+  foreach port [lsort -dictionary $ports] {
+    if {![regexp {^(.+)\[\d+\]$} $port -> bus]} {
+      lappend names $port
+      continue
+    }
+    if {![dict exists $seen $bus]} {
+      dict set seen $bus [llength [lsearch -all -glob $ports "$bus\\\[*\\\]"]]
+    }
+    if {[dict get $seen $bus] == [dict get $::bus_width $bus]} {
+      if {"$bus\[*\]" ni $names} {
+        lappend names "$bus\[*\]"
+      }
+    } else {
+      lappend names $port
+    }
+  }
+  return $names
+}
+
+# Ports on continuation lines of at most 110 characters
+proc wrapped {head names} {
+  set text "$head \\\n  \[get_ports \{"
+  set width 15
+  set first 1
+  foreach name $names {
+    if {!$first && $width + [string length $name] > 108} {
+      append text " \\\n    "
+      set width 4
+    } elseif {!$first} {
+      append text " "
+      incr width
+    }
+    append text $name
+    incr width [string length $name]
+    set first 0
+  }
+  return "$text\}\]"
+}
+
+set port_text ""
+set delay_commands 0
+foreach index [lsort -integer -unique [lmap key [dict keys $delays] { lindex $key 0 }]] {
+  append port_text [expr {$port_text eq "" ? "" : "\n"}]
+  append port_text [comment [lindex $group_labels $index]] \n
+  foreach key [lsort -dictionary [lsearch -all -inline -index 0 -integer [dict keys $delays] $index]] {
+    lassign $key group command bound value clock pin flags
+    if {!$add_delay} {
+      set flags [lsearch -all -inline -not -exact $flags -add_delay]
+    }
+    set head [join [list $command $value -clock $clock {*}$flags] " "]
+    if {$pin ne ""} {
+      append head " -reference_pin \[get_pins \{$pin\}\]"
+    }
+    append head [expr {$bound eq "" ? "" : " $bound"}]
+    append port_text [wrapped $head [port_names [dict get $delays $key]]] \n
+    incr delay_commands
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Exceptions and their reasons
+# ----------------------------------------------------------------------------
 set exception_blocks {}
 foreach entry $exceptions {
   lassign $entry type file line command lines
-  if {$type ne "source"} {
-    set file $top
-    set line [line_of $file $command]
-  }
+  lassign [call_site $type $file $line $command] file line
   if {$line == 0} {
     finding "call '$command' not found in $file"
     continue
@@ -307,12 +466,40 @@ append text "# Port delays count from the clock arrival at one register of the r
 append text "# nearest the mean arrival at both the slow and the fast corner.\n"
 append text "# Generated by flow/sdc_write.tcl and flow/sdc_compose.tcl; do not edit.\n"
 
+# Drivers and loads of identical options share one command
+proc port_groups {title lines} {
+  set groups [dict create]
+  foreach line $lines {
+    if {![regexp {^(\S+ .*) \[get_ports \{([^\}]*)\}\]$} $line -> head port] || [regexp {[\[\]]} $head]} {
+      finding "[string tolower $title] line not parsed: $line"
+      continue
+    }
+    dict lappend groups $head $port
+  }
+  set text ""
+  foreach head [lsort [dict keys $groups]] {
+    append text [wrapped $head [port_names [dict get $groups $head]]] \n
+  }
+  return $text
+}
+
 proc section {title} {
   return "\n# $::rule\n# $title\n# $::rule\n"
 }
 
 foreach {title words} $sections {
-  if {[dict exists $content $title]} {
+  if {$title eq "Port delays"} {
+    if {$port_text ne ""} {
+      append text [section $title] $port_text
+    }
+    foreach addition $additions {
+      lassign $addition reason lines
+      if {![llength $lines]} continue
+      append text [section "Reset arrival"] [comment $reason] \n [join $lines \n] \n
+    }
+  } elseif {$title in {Drivers Loads} && [dict exists $content $title]} {
+    append text [section $title] [port_groups $title [dict get $content $title]]
+  } elseif {[dict exists $content $title]} {
     set lines {}
     foreach word $words {
       foreach line [dict get $content $title] {
@@ -323,12 +510,10 @@ foreach {title words} $sections {
     }
     append text [section $title] [join $lines \n] \n
   }
-  if {$title eq "Input delays"} {
-    foreach addition $additions {
-      lassign $addition reason lines
-      if {![llength $lines]} continue
-      append text [section "Reset arrival"]
-      append text [join [lmap sentence $reason { string cat "# " $sentence }] \n] \n [join $lines \n] \n
+  if {$title eq "Case analysis"} {
+    foreach release $releases {
+      lassign $release reason lines
+      append text \n [comment $reason] \n
     }
   }
 }
@@ -337,7 +522,7 @@ if {[llength $exception_blocks]} {
   set first 1
   foreach {reason line} $exception_blocks {
     append text [expr {$first ? "" : "\n"}]
-    append text [join [lmap sentence $reason { string cat "# " $sentence }] \n] \n $line \n
+    append text [comment $reason] \n $line \n
     set first 0
   }
 }
@@ -346,8 +531,15 @@ if {[llength $exception_blocks]} {
 # Output screened
 # ----------------------------------------------------------------------------
 set number 0
+set command ""
 foreach line [split $text \n] {
-  screen "line [incr number] of the output" $line
+  incr number
+  if {[string index $line end] eq "\\"} {
+    append command [string range $line 0 end-1]
+    continue
+  }
+  screen "line $number of the output" [string trim [string cat $command $line]]
+  set command ""
 }
 
 if {$failures} {
@@ -361,10 +553,13 @@ file rename -force $output.tmp $output
 
 set counts {}
 foreach {title words} $sections {
-  if {[dict exists $content $title]} {
+  if {$title eq "Port delays"} {
+    lappend counts "port delays [llength $delay_lines] in $delay_commands commands of [llength $group_labels] groups"
+  } elseif {[dict exists $content $title]} {
     lappend counts "[string tolower $title] [llength [dict get $content $title]]"
   }
 }
+lappend counts "case analysis released [llength $releases]"
 lappend counts "exceptions [llength $exception_lines] with reasons"
 lappend counts "library names dropped $unnamed" "repeated lines $repeated"
 puts "pass sdc $mode: $output, [join $counts {, }]"

@@ -8,13 +8,15 @@ proc setting {variable default} {
   expr {[info exists ::env($variable)] ? $::env($variable) : $default}
 }
 
+set build_dir [setting BUILD_DIR $build_dir]
+
 set mode    $::env(MODE)
 set corner  $::env(CORNER)
 set sdc     [setting SDC_FILE $build_dir/sdc/${design}_$mode.sdc]
 set spef    [setting SPEF_FILE $build_dir/final/$design.spef]
 set result  [setting RESULT $build_dir/sdc/check/${mode}_$corner.row]
 set netlist $build_dir/final/$design.v
-set signoff build/signoff/$design/report.json
+set signoff [setting SDC_SIGNOFF build/signoff/$design]/report.json
 
 proc fail {message} {
   puts "FAIL sdc readback $::mode $::corner: $message"
@@ -62,56 +64,9 @@ foreach file [list {*}$libraries $netlist $spef $sdc] {
   }
 }
 
-# The falling arc of each clock gate holds the condition ENA + !ENA*SE, which
-# is true while SE is held at 1. OpenSTA then drops the gate's unconditional
-# arcs, so in scan shift no rising edge would pass the gate. The sequential
-# libraries are read from copies without that condition on GCLK.
-proc gate_library {file} {
-  set channel [open $file]
-  set lines [split [read $channel] \n]
-  close $channel
-  set kept {}
-  set cell ""
-  set pin ""
-  set depth 0
-  set timing -1
-  set removed 0
-  foreach line $lines {
-    regexp {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} $line -> cell
-    regexp {^\s*pin\s*\(\s*"?(\w+)"?\s*\)} $line -> pin
-    if {[regexp {^\s*timing\s*\(\s*\)} $line]} {
-      set timing $depth
-    }
-    if {$timing >= 0 && [string match ICG* $cell] && $pin eq "GCLK"
-        && [regexp {^\s*when\s*:\s*"\(ENA\) \+ \(!ENA \* SE\)"\s*;\s*$} $line]} {
-      incr removed
-      continue
-    }
-    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
-    if {$timing >= 0 && $depth <= $timing} {
-      set timing -1
-    }
-    lappend kept $line
-  }
-  if {$removed == 0} {
-    fail "no clock gate condition found in $file"
-  }
-  set copy $::build_dir/sdc/liberty/[file tail $file]
-  file mkdir [file dirname $copy]
-  set channel [open $copy.[pid] w]
-  puts -nonewline $channel [join $kept \n]
-  close $channel
-  file rename -force $copy.[pid] $copy
-  return [list $copy $removed]
-}
-
 # The cells' own views hold timing groups on output pins (STA 1212)
 suppress_msg 1212
 foreach library $libraries {
-  if {[string match *_SEQ_* [file tail $library]]} {
-    lassign [gate_library $library] library removed
-    puts "figure clock gate conditions removed: $removed in [file tail $library]"
-  }
   quiet "read_liberty [file tail $library]" [list read_liberty $library]
 }
 
@@ -165,8 +120,48 @@ foreach line [split $report \n] {
 if {$listed != $warnings} {
   fail "check_setup listed $listed objects for $warnings findings"
 }
-if {$warnings > 0} {
-  fail "check_setup findings: $warnings, unconstrained endpoints among them: $unconstrained"
+
+# ----------------------------------------------------------------------------
+# Registers clocked and timed
+# ----------------------------------------------------------------------------
+# A register that its clock reaches only on the inactive edge has no check, and
+# check_setup names at most some of its pins. Every register needs a clock and
+# a setup check at each data pin that no case analysis holds.
+set registers [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set registers [get_full_name [get_cells -of_objects $pin]] clocked [llength [get_property $pin clocks]]
+}
+foreach pin [all_registers -edge_triggered -data_pins] {
+  set register [get_full_name [get_cells -of_objects $pin]]
+  if {[sta::pin_sim_logic_value $pin] in {0 1}} continue
+  set slack [get_property $pin slack_max]
+  if {![string is double -strict $slack] || abs($slack) > 1e9} {
+    dict lappend registers $register untimed [get_property $pin lib_pin_name]
+  }
+}
+set untimed {}
+dict for {register state} $registers {
+  if {![dict get $state clocked] || [dict exists $state untimed]} {
+    lappend untimed $register
+  }
+}
+set register_count [dict size $registers]
+if {$register_count == 0} {
+  fail "no register found"
+}
+if {[llength $untimed]} {
+  puts "FAIL registers unclocked or untimed: [llength $untimed] of $register_count"
+  foreach register [lrange [lsort -dictionary $untimed] 0 19] {
+    set state [dict get $registers $register]
+    set pins [expr {[dict exists $state untimed] ? [dict get $state untimed] : {}}]
+    puts "  $register [expr {[dict get $state clocked] ? "" : "no clock "}]untimed: [join $pins {, }]"
+  }
+}
+puts "figure registers clocked and timed: [expr {$register_count - [llength $untimed]}] of $register_count"
+
+if {$warnings > 0 || [llength $untimed]} {
+  fail "check_setup findings: $warnings, unconstrained endpoints among them: $unconstrained,\
+    registers unclocked or untimed: [llength $untimed]"
 }
 
 # ----------------------------------------------------------------------------
@@ -192,6 +187,8 @@ if {[file exists $signoff]} {
   set channel [open $signoff]
   set figures [dict get [json::json2dict [read $channel]] figures]
   close $channel
+} else {
+  puts "sign-off figures: none, $signoff not found"
 }
 set signoff_slack {}
 foreach check {setup hold} {
@@ -208,4 +205,5 @@ puts $channel [format "%-6s %-6s %10s %10s %14s %14s" $mode $corner [dict get $s
 close $channel
 puts "figure sdc $mode $corner: setup [dict get $slack setup] ns, hold [dict get $slack hold] ns\
   (sign-off [dict get $signoff_slack setup] and [dict get $signoff_slack hold] ns)"
-puts "pass sdc readback $mode $corner: $sdc read with no message, clocks $clocks, no unconstrained endpoint"
+puts "pass sdc readback $mode $corner: $sdc read with no message, clocks $clocks, no unconstrained endpoint,\
+  every register clocked and timed"

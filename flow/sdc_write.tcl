@@ -3,6 +3,9 @@
 # ============================================================================
 
 source flow/load.tcl
+if {[info exists ::env(BUILD_DIR)]} {
+  set build_dir $::env(BUILD_DIR)
+}
 set mode $::env(MODE)
 if {![dict exists $sdc_modes $mode]} {
   fail "no constraints for mode $mode"
@@ -20,6 +23,7 @@ puts $record [list mode $mode $mode_sdc]
 load_stage final $corners
 read_spef [stage_dir final]/$design.spef
 puts $record [list units [sta::unit_scale_suffix time] [sta::unit_scale_suffix capacitance]]
+puts $record [list ports [lsort -dictionary [lmap port [get_ports *] { get_full_name $port }]]]
 
 # ----------------------------------------------------------------------------
 # What the mode files call
@@ -66,6 +70,16 @@ proc note_procedures {command code result op} {
   if {[info commands at_mean_arrival] ne "" && ![llength [trace info execution at_mean_arrival]]} {
     trace add execution at_mean_arrival leave note_reference
   }
+  if {[info commands set_port_budget] ne "" && [info commands ::budget::set_port_budget] eq ""} {
+    rename set_port_budget ::budget::set_port_budget
+    proc set_port_budget {outside budget names} {
+      set frame [info frame -1]
+      set ports [lmap port [get_ports $names] { get_full_name $port }]
+      uplevel 1 [list ::budget::set_port_budget $outside $budget $names]
+      set file [expr {[dict exists $frame file] ? [repo_path [dict get $frame file]] : ""}]
+      puts $::record [list budget [dict get $frame type] $file [dict get $frame line] [dict get $frame cmd] $ports]
+    }
+  }
 }
 
 proc note_reference {command code result op} {
@@ -78,6 +92,7 @@ proc note_reference {command code result op} {
 # Each exception is followed by a write of the constraints, so that the lines
 # it added are known exactly, with the file and line of its call.
 namespace eval ::recorded {}
+namespace eval ::budget {}
 foreach command $exception_commands {
   rename $command ::recorded::$command
   proc $command {args} [string map [list COMMAND $command] {
@@ -110,6 +125,46 @@ trace remove execution source enter note_source
 trace remove execution source leave note_procedures
 foreach command $constraint_commands {
   trace remove execution $command enter note_call
+}
+
+# ----------------------------------------------------------------------------
+# Clock gate held open
+# ----------------------------------------------------------------------------
+# A port held at 1 that holds a pin of the clock gate at 1 is released, so
+# that a timer with the kit's Liberty still passes the clock's rising edge.
+set gate_output [get_pins -hierarchical */GCLK]
+if {[llength $gate_output] != 1} {
+  fail "expected one clock gate output, found [llength $gate_output]"
+}
+set gate [get_cells -of_objects $gate_output]
+set held_ports {}
+foreach line [written_lines set_case_analysis] {
+  if {[regexp {^set_case_analysis 1 \[get_ports \{([^\}]+)\}\]$} $line -> port]} {
+    dict set held_ports $port $line
+  }
+}
+foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
+  if {[sta::pin_sim_logic_value $pin] ne "1"} continue
+  set pin_name [get_full_name $pin]
+  set released {}
+  set lines {}
+  foreach start [get_fanin -to $pin -flat -startpoints_only -trace_arcs all] {
+    set port [get_full_name $start]
+    if {[dict exists $held_ports $port]} {
+      unset_case_analysis [get_ports $port]
+      lappend released $port
+      lappend lines [dict get $held_ports $port]
+    }
+  }
+  if {[sta::pin_sim_logic_value $pin] eq "1"} {
+    fail "clock gate pin $pin_name stays at 1 with every port held at 1 released"
+  }
+  set gate_reason [list \
+    "The port [join $released { and }] is left free here, though the mode holds it at 1." \
+    "Held, it holds the clock gate's pin $pin_name at 1, and with the kit's Liberty OpenSTA then drops" \
+    "the gate's rising arc, so the registers behind the gate would get no clock edge." \
+    "Free, the port only adds paths, such as the gate's own setup and hold check on that pin."]
+  puts $record [list released $gate_reason $lines]
 }
 
 # ----------------------------------------------------------------------------
