@@ -27,10 +27,12 @@ area is that of cells, taps and macros without fill.
    R10    5fcf186     bench, 16 seeds      n/a       n/a        n/a       n/a       n/a         n/a
    R11    04b2be0     sign-off, PASS       +67.2     0          +5.1      none      pass        13,359
    R12    e86aaa8     sign-off, PASS       +67.2     0          +5.1      none      pass        13,359
+   R13    d2d2afe     ECO sign-off, PASS   +66.9     0          +5.3      none      pass        13,259
    =====  ==========  ===================  ========  =========  ========  ========  ==========  =============
 
 \* before repair, by ideal clocks and fan-out wires. \** at 33 slots, with macros, as synthesized.
-R09's hold is that of R06's layout in the flow's own extraction, functional mode at FF.
+R09's hold is that of R06's layout in the flow's own extraction, functional mode at FF. R13's row is the ECO's
+layout, whose start is R12's.
 
 The records are listed below.
 
@@ -58,6 +60,8 @@ The records are listed below.
                                         die-area goal, figures equal to R06's
    R12    ``r12_release.rst``           release 1.0: ``make signoff`` and ``make handoff`` from a clean
                                         checkout, with the view checks, SIGNOFF PASS and the package built
+   R13    ``r13_hold_eco.rst``          the hold-cell ECO of release 1.0: 1,460 hold cells out and 237 delay
+                                        cells in, SIGNOFF PASS of pme-eco with the ECO's goals
    =====  ============================  ====================================================================
 
 R02 ran from a copy of the synthesized netlist of 32 slots with a constraints file that differed from the committed

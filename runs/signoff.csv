@@ -16,3 +16,21 @@ pme,setup_slack_ns,0.067165
 pme,synth_cells,50195
 pme,timed_endpoints,74405
 pme,wire_length_um,521794
+pme-eco,bench_bist_cycles,5124
+pme-eco,bench_miss_latency,3
+pme-eco,bench_page_cycles,1044
+pme-eco,bench_replay_latency,4
+pme-eco,cell_area_um2,8483.88
+pme-eco,cells_recovered,1223
+pme-eco,core_area_um2,24203.6
+pme-eco,die_area_um2,24945.4
+pme-eco,excepted_endpoints,12
+pme-eco,exceptions,11
+pme-eco,hold_slack_ns,0.005286
+pme-eco,max_delays_ns,0.636
+pme-eco,period_ns,1.111
+pme-eco,power_mw,120.095
+pme-eco,setup_slack_ns,0.066851
+pme-eco,synth_cells,50195
+pme-eco,timed_endpoints,74405
+pme-eco,wire_length_um,520950
