@@ -131,8 +131,24 @@ The report's lines are below.
    SIGNOFF PASS pme-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 The frozen check held ports, pins, pin order, outline, logic, clock tree, placement and the M8 and M9 layers to
-release 1.0's DEF, with 0 changes each and the 1,460 removed hold cells named under ``except``. Its figures are
-cells_removed 1,460, cells_added 237, cells_resized 0, cells_moved 0 and nets_rerouted 2,815. The router rerouted
+release 1.0's DEF, with 0 changes each and the 1,460 removed hold cells named under ``except``. Its items in the
+report are below.
+
+.. code-block:: text
+
+   pass  ports        0 changes
+   pass  pins         0 changes
+   pass  pin_order    0 changes
+   pass  outline      0 changes
+   pass  logic        0 changes
+   pass  clock_tree   0 changes
+   pass  placement    0 changes
+   pass  layer/M8     0 changes
+   pass  layer/M9     0 changes
+   pass  listed       0 frozen.except names that match no change
+   note  placement: frozen.except allows 1460 changes
+
+Its figures are cells_removed 1,460, cells_added 237, cells_resized 0, cells_moved 0 and nets_rerouted 2,815. The router rerouted
 more nets than the ECO destroyed, since it moves neighbouring wires to fit the new ones.
 
 The DRC deck ran on 54 of the die's 270 windows, as in every run. A second draw (``--only drc --seed 2``, 18.5
