@@ -148,8 +148,8 @@ report are below.
    pass  listed       0 frozen.except names that match no change
    note  placement: frozen.except allows 1460 changes
 
-Its figures are cells_removed 1,460, cells_added 237, cells_resized 0, cells_moved 0 and nets_rerouted 2,815. The router rerouted
-more nets than the ECO destroyed, since it moves neighbouring wires to fit the new ones.
+Its figures are cells_removed 1,460, cells_added 237, cells_resized 0, cells_moved 0 and nets_rerouted 2,815.
+The router rerouted more nets than the ECO destroyed, since it moves neighbouring wires to fit the new ones.
 
 The DRC deck ran on 54 of the die's 270 windows, as in every run. A second draw (``--only drc --seed 2``, 18.5
 minutes) also passed on 54 windows, so at most 108 of the 270 windows, and not every delay cell, were checked by the
