@@ -151,9 +151,11 @@ report are below.
 Its figures are cells_removed 1,460, cells_added 237, cells_resized 0, cells_moved 0 and nets_rerouted 2,815.
 The router rerouted more nets than the ECO destroyed, since it moves neighbouring wires to fit the new ones.
 
-The DRC deck ran on 54 of the die's 270 windows, as in every run. A second draw (``--only drc --seed 2``, 18.5
-minutes) also passed on 54 windows, so at most 108 of the 270 windows, and not every delay cell, were checked by the
-deck. The LVS check traced every pin of the GDS, the delay cells among them.
+The DRC deck ran on 54 of the die's 270 windows, as in every run. Four more draws on the same GDS
+(``signoff run signoff/pme_eco.toml --only drc --seed N`` for N from 2 to 5, 18 to 26 minutes each) also passed.
+The five draws covered 151 distinct windows, and 168 of the 237 delay cells lie wholly inside one of them, as read
+from the windows' GDS files against the DEF. The other 69 delay cells were not under the deck. The LVS check traced
+every pin of the GDS, the delay cells among them.
 
 .. table:: Release 1.0 (run R12) against the ECO (run R13), sign-off figures
 
@@ -193,5 +195,8 @@ supplies are estimates, as the sign-off notes say.
 What was not run
 ================
 
-Only two draws of the DRC windows were run. The ECO's own checks are recorded in run R14, which repeats the whole
+The DRC deck ran on five draws of its windows, which left 69 delay cells outside every checked window. The check
+of the selection was seen to fail on a bad input once, outside ``make``: a verify session in func mode on the
+flow's extraction, with all 2,512 hold cells listed as removed, reported 1,220 endpoints under their requirement,
+on which the selection stops. The ECO's own checks are recorded in run R14, which repeats the whole
 sign-off from a clean checkout. The ECO stage took about 9 minutes in ``make`` and the sign-off 51.
