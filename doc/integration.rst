@@ -15,9 +15,12 @@ and its supply pins on M9. Every port is registered inside the block, and every 
 two flop outputs (section 4). The ports, messages and registers are specified in the Ajuga-PME interface
 specification. This datasheet gives what chip integration and the test team need beyond it.
 
-Unless a figure names another run, the figures below come from run R12, the release sign-off of a clean checkout,
-whose layout equals that of runs R05, R06 and R11. Figures that rest on the SRAMs' typical-only views are estimates
-(section 11).
+This datasheet is of release 1.1, whose layout is release 1.0's with a hold-cell ECO. The ECO took out 1,460 hold
+cells and put 237 of the kit's delay cells (``HB1xp67`` to ``HB4xp67``) in place of chains of them, and left the
+logic, the clock tree, the placement of every other cell, the power grid, the pins and the outline as they were.
+Unless a figure names another run, the figures below come from run R14, the sign-off of release 1.1 from a clean
+checkout (configuration ``pme-eco``), whose layout equals that of run R13. Release 1.0's figures come from run
+R12. Figures that rest on the SRAMs' typical-only views are estimates (section 11).
 
 2 Pin map
 =========
@@ -99,7 +102,8 @@ insertion delay of the corner it times, which the timing models also give (secti
    FF      132 ps                              124 ps
    ======  ==================================  ==========================
 
-The skew between registers is 16.7 ps at SS and the clock slew at most 34 ps.
+These insertion delays are those of release 1.0's layout (run R12), whose tree the ECO keeps. The skew between
+registers is 16.5 ps at SS and the clock slew at most 34 ps.
 
 ``axi_clk_phase`` is the enable of the AXI clock gate, taken without a register. The chip's clock controller drives
 it high in the core cycle before each AXI edge, and the AXI4-Lite master takes its clock from the same phase. The
@@ -107,8 +111,8 @@ phase is timed like any input on ``core_clk``. It must settle at most 445 ps aft
 change earlier than that edge, both counted at the block's mean register clock arrival (the reference of every port
 budget). The clock gate's setup and hold checks then judge it, and the sign-off times the pin in func and bist mode
 against that budget. The timing models carry the pin's setup and hold arcs against ``core_clk`` (at SS and the
-tables' smallest slews, 35.8 ps of setup and 15.1 ps of hold on a rising phase), so a chip times its controller's
-path into the pin from the models directly.
+tables' smallest slews, 36.6 ps of setup and 14.3 ps of hold on a rising phase, against 35.8 and 15.1 ps in
+release 1.0), so a chip times its controller's path into the pin from the models directly.
 
 4 Resets
 ========
@@ -175,8 +179,8 @@ twelve two-port macros share one bus and the two single-port macros another. The
 
 1. Enter the bist mode (section 5) and wait 10 core cycles.
 2. Raise ``bist_start`` and hold it high. The run starts when the controller is idle.
-3. Wait for ``bist_done``. The run takes 5,124 core cycles from ``bist_start`` (run R12's bench, also on the routed
-   netlist), within the specification's 30,000.
+3. Wait for ``bist_done``. The run takes 5,124 core cycles from ``bist_start`` (the bench of run R14, also on
+   the routed netlist of release 1.1), within the specification's 30,000.
 4. Read ``bist_fail``, high if any macro failed, and the register ``BIST_FAIL`` (offset 0x01C) over AXI4-Lite for the
    failing macro. Both hold while ``bist_start`` stays high.
 5. Lower ``bist_start``. ``bist_done`` and ``bist_fail`` fall, and ``BIST_FAIL`` holds until the next run starts.
@@ -252,8 +256,9 @@ two levels otherwise.
 9 Views and constraints
 =======================
 
-``make handoff`` builds the package below into ``build/pme/handoff/`` from the routed layout, with a ``MANIFEST`` that
-gives each file's size, SHA-256 and the commit it was built from. Nothing of it is committed.
+``make handoff`` builds the package below into ``build/pme_eco/handoff/`` from the routed layout of release 1.1,
+with a ``MANIFEST`` that names the release and the commit it was built from and gives each file's size and SHA-256.
+Nothing of it is committed.
 
 .. table:: Hand-off package
 
@@ -307,9 +312,9 @@ output. Every port delay counts from the clock arrival at one register of the bl
 tree, named by ``-reference_pin``, the register nearest the mean arrival at both SS and FF (``seq.free_slots[3]``
 for ``core_clk`` and ``regs.s_axi_rdata[25]`` for ``axi_clk``). The reset pins also get a zero input delay, which
 the mode files leave out, so that a timer counts their synchronizers' first stages as constrained, on two lines of
-their own. The files of the layout of run R12 are listed below.
+their own. The files of release 1.1 are listed below, and those of release 1.0 have the same lines.
 
-.. table:: Standalone SDC files of the layout of run R12
+.. table:: Standalone SDC files of release 1.1
 
    =================  ======  ===========  ===================  ======================
    File               Lines   Port groups  Port delay commands  One-bit delays in them
@@ -322,32 +327,34 @@ their own. The files of the layout of run R12 are listed below.
 ``make sdc-check`` reads each file back in OpenSTA on the routed netlist and its extraction, with the kit's
 libraries unchanged and one corner a session. It fails on any message while the file is read, on any finding of
 ``check_setup``, and on any of the 11,172 registers that is left without a clock or without a setup check at a data
-pin that no case analysis holds. The worst slack of that read-back on the layout of run R12 is listed below beside
-the sign-off's. The worst paths are the same as with the earlier files of one port bit a line, which were read with
-a copy of the libraries that took the clock gate's condition off. Both sets of files, written out again once by
+pin that no case analysis holds. The worst slack of that read-back on the layout of release 1.1 is listed below
+beside the sign-off's of run R13. On release 1.0's layout (run R12) the worst paths are the same as with the earlier
+files of one port bit a line, which were read with a copy of the libraries that took the clock gate's condition
+off. Both sets of files, written out again once by
 OpenSTA's ``write_sdc`` outside ``make``, give the same constraints but for the case analysis of ``test_mode`` in
 shift mode. For another layout of the block, such as an ECO, the make variables ``BUILD`` and ``SDC_SIGNOFF`` name
 its folder and its sign-off run.
 
-.. table:: Worst slack with the standalone SDC, against the sign-off of run R12 on the same layout
+.. table:: Worst slack with the standalone SDC of release 1.1, against the sign-off of run R13 on the same layout
 
    ======  ======  ==============  ==============  ==============  ==============
    Mode    Corner  Setup           Sign-off setup  Hold            Sign-off hold
    ======  ======  ==============  ==============  ==============  ==============
-   func    SS      +65.2 ps        +67.2 ps        +15.7 ps        +14.6 ps
-   func    TT      +178.2 ps       +180.0 ps       +12.4 ps        +11.9 ps
-   func    FF      +229.8 ps       +229.8 ps       +6.2 ps         +5.1 ps
-   shift   SS      +589.6 ps       +590.0 ps       +15.7 ps        +14.6 ps
-   shift   TT      +606.4 ps       +606.6 ps       +12.4 ps        +11.7 ps
-   shift   FF      +615.3 ps       +615.5 ps       +6.2 ps         +5.2 ps
-   bist    SS      +65.2 ps        +67.2 ps        +15.7 ps        +14.6 ps
-   bist    TT      +178.2 ps       +180.0 ps       +12.4 ps        +11.9 ps
-   bist    FF      +237.7 ps       +238.5 ps       +6.2 ps         +5.1 ps
+   func    SS      +65.2 ps        +66.9 ps        +15.8 ps        +14.3 ps
+   func    TT      +178.2 ps       +180.0 ps       +12.6 ps        +12.0 ps
+   func    FF      +229.8 ps       +229.8 ps       +6.4 ps         +5.4 ps
+   shift   SS      +589.6 ps       +590.0 ps       +15.8 ps        +14.3 ps
+   shift   TT      +606.4 ps       +606.6 ps       +12.6 ps        +11.7 ps
+   shift   FF      +615.3 ps       +615.5 ps       +6.4 ps         +5.3 ps
+   bist    SS      +65.2 ps        +66.9 ps        +15.8 ps        +14.3 ps
+   bist    TT      +178.2 ps       +180.0 ps       +12.6 ps        +12.0 ps
+   bist    FF      +237.7 ps       +238.5 ps       +6.4 ps         +5.4 ps
    ======  ======  ==============  ==============  ==============  ==============
 
 The differences, within 2 ps, come from two sources. The sign-off extracts its own parasitics for each corner, and
-picks the reference register for each corner alone, where one SDC must serve all three. With the sign-off's
-parasitics and its SS reference register, the same read-back gives the sign-off's +67.2 and +14.6 ps exactly. Shift
+picks the reference register for each corner alone, where one SDC must serve all three. On release 1.0's layout
+(run R12), the same read-back with the sign-off's parasitics and its SS reference register gave the sign-off's
++67.2 and +14.6 ps exactly. That comparison was not repeated on release 1.1's layout. Shift
 mode's worst setup path is the reset pins' maximum delay of 636 ps. Its ``scan_clk`` paths have about 5.4 ns of
 slack.
 
@@ -399,6 +406,11 @@ The limits below are known and stated in the run records.
                                          the AXI clock gate while ``test_mode`` is held at 1, so
                                          ``pme_shift.sdc`` leaves the pin free, and an SDC that holds it leaves
                                          160 of the block's registers untimed (section 9)
-   Hold cells                            2,512 hold cells (213.6 um2), of which 1,031 are spare in every mode at
-                                         FF (run R09), and they are not yet recovered
+   Hold cells                            1,052 hold cells and 237 delay cells (113.6 um2) remain after the ECO
+                                         (run R13). The least hold slack at a macro pin is +9.9 ps at FF
+                                         in the sign-off, 0.1 ps under the margin that the ECO kept before
+                                         routing, and no endpoint fails
+   DRC windows                           the sign-off's DRC deck runs on 54 of the die's 270 windows in each
+                                         draw, and five draws (run R13) left 69 of the 237 delay cells
+                                         outside every checked window
    ====================================  =========================================================================

@@ -28,11 +28,12 @@ area is that of cells, taps and macros without fill.
    R11    04b2be0     sign-off, PASS       +67.2     0          +5.1      none      pass        13,359
    R12    e86aaa8     sign-off, PASS       +67.2     0          +5.1      none      pass        13,359
    R13    d2d2afe     ECO sign-off, PASS   +66.9     0          +5.3      none      pass        13,259
+   R14    2d4e170     two sign-offs, PASS  +66.9     0          +5.3      none      pass        13,259
    =====  ==========  ===================  ========  =========  ========  ========  ==========  =============
 
 \* before repair, by ideal clocks and fan-out wires. \** at 33 slots, with macros, as synthesized.
 R09's hold is that of R06's layout in the flow's own extraction, functional mode at FF. R13's row is the ECO's
-layout, whose start is R12's.
+layout, whose start is R12's, and R14's is release 1.1's, whose run also signed off release 1.0 as R12 did.
 
 The records are listed below.
 
@@ -62,6 +63,8 @@ The records are listed below.
                                         checkout, with the view checks, SIGNOFF PASS and the package built
    R13    ``r13_hold_eco.rst``          the hold-cell ECO of release 1.0: 1,460 hold cells out and 237 delay
                                         cells in, SIGNOFF PASS of pme-eco with the ECO's goals
+   R14    ``r14_release.rst``           release 1.1: ``make signoff`` of a clean checkout passes both sign-offs,
+                                        release 1.0's and the ECO's, and ``make handoff`` builds its package
    =====  ============================  ====================================================================
 
 R02 ran from a copy of the synthesized netlist of 32 slots with a constraints file that differed from the committed
