@@ -17,7 +17,7 @@ ECO_MODES      := func shift bist
 
 .PRECIOUS: $(ECO_BUILD)/%/inputs.sha
 .PHONY: hold-eco eco-select eco-timing eco-views eco-except eco-except-check eco-except-fault \
-	eco-own-checks signoff-eco
+	eco-own-checks signoff-eco eco-select-fault eco-edit-fault
 
 # ----------------------------------------------------------------------------
 # Stage inputs
@@ -149,12 +149,53 @@ eco-except-fault: $(ECO_BUILD)/edit/except.toml
 	@echo "pass $@: the check failed on a list with one name dropped, as it must"
 
 # ----------------------------------------------------------------------------
+# Fault cases of the selection's and the edit's own checks
+# ----------------------------------------------------------------------------
+# The selection stops on any endpoint under its requirement. Its check must
+# find them when every hold cell of release 1.0 is timed as removed: one
+# verify session, func mode, the flow's extraction.
+ECO_FAULT := $(ECO_BUILD)/fault
+
+release_components = awk '/^COMPONENTS/,/^END COMPONENTS/' $(ECO_RELEASE)/pme.def
+
+eco-select-fault: $(ECO_RELEASE)/pme.def $(ECO_RELEASE)/pme.spef eco/hold_select.tcl eco/procs.tcl $(COMMON) $(CONSTRAINTS)
+	@rm -rf $(ECO_FAULT)/select && mkdir -p $(ECO_FAULT)/select
+	@$(release_components) | awk '$$1 == "-" && $$2 ~ /^hold[0-9]+$$/ { print $$2 }' > $(ECO_FAULT)/select/remove.txt
+	@test -s $(ECO_FAULT)/select/remove.txt || { echo "FAIL $@: no hold cell in $(ECO_RELEASE)/pme.def"; exit 1; }
+	@ECO_PART=verify ECO_MODE=func ECO_SPEF=$(ECO_RELEASE)/pme.spef ECO_RESULT=$(ECO_FAULT)/select/verify.txt \
+		ECO_REMOVE=$(ECO_FAULT)/select/remove.txt $(PNR) $(PNR_FLAGS) eco/hold_select.tcl \
+		> $(ECO_FAULT)/select/verify.log 2>&1 || { tail -5 $(ECO_FAULT)/select/verify.log; \
+		echo "FAIL $@: the verify session did not end"; exit 1; }
+	@failing=$$(awk '$$1 == "summary" && $$2 == "failing" { print $$3 }' $(ECO_FAULT)/select/verify.txt); \
+	  listed=$$(grep -c '^fail ' $(ECO_FAULT)/select/verify.txt); \
+	  if [ -z "$$failing" ]; then echo "FAIL $@: no summary in $(ECO_FAULT)/select/verify.txt"; exit 1; fi; \
+	  if [ "$$failing" -eq 0 ] || [ "$$listed" -ne "$$failing" ]; then \
+	    echo "FAIL $@: the check found $$failing endpoints ($$listed listed) with every hold cell removed"; exit 1; fi; \
+	  echo "pass $@: with all $$(wc -l < $(ECO_FAULT)/select/remove.txt) hold cells removed the check finds $$failing endpoints under their requirement, as it must"
+
+# The edit refuses a removal list that names a cell other than a hold cell,
+# since remove_buffers would take any buffer it is given. The fault case names
+# the first other buffer of release 1.0.
+eco-edit-fault: $(ECO_RELEASE)/pme.odb $(ECO_RELEASE)/pme.def $(ECO_RELEASE)/pme.spef eco/hold_edit.tcl eco/procs.tcl \
+		$(COMMON) $(CONSTRAINTS)
+	@rm -rf $(ECO_FAULT)/edit && mkdir -p $(ECO_FAULT)/edit/selection
+	@$(release_components) | awk '$$1 == "-" && $$3 ~ /^BUF/ && $$2 !~ /^hold[0-9]+$$/ { print $$2; exit }' \
+		> $(ECO_FAULT)/edit/selection/remove.txt
+	@test -s $(ECO_FAULT)/edit/selection/remove.txt || { echo "FAIL $@: no other buffer in $(ECO_RELEASE)/pme.def"; exit 1; }
+	@: > $(ECO_FAULT)/edit/selection/swap.txt
+	@if ECO_SELECTION=$(ECO_FAULT)/edit/selection ECO_BUILD=$(ECO_FAULT)/edit $(PNR) $(PNR_FLAGS) eco/hold_edit.tcl \
+		> $(ECO_FAULT)/edit/run.log 2>&1; then echo "FAIL $@: the edit took buffer $$(cat $(ECO_FAULT)/edit/selection/remove.txt)"; exit 1; fi
+	@grep -q "^FLOW-ERROR: $$(cat $(ECO_FAULT)/edit/selection/remove.txt) is not a hold cell" $(ECO_FAULT)/edit/run.log \
+		|| { tail -5 $(ECO_FAULT)/edit/run.log; echo "FAIL $@: the edit stopped without the finding"; exit 1; }
+	@echo "pass $@: the edit refused buffer $$(cat $(ECO_FAULT)/edit/selection/remove.txt) as a removal, as it must"
+
+# ----------------------------------------------------------------------------
 # Own checks of the ECO's layout, and its sign-off
 # ----------------------------------------------------------------------------
 # The checks take the layout as it stands, so they run on the ECO's folders
 # through the same targets as release 1.0's. The scan chains are those of
 # release 1.0, which the ECO does not touch.
-eco-own-checks: hold-eco eco-except-fault
+eco-own-checks: hold-eco eco-except-fault eco-select-fault eco-edit-fault
 	$(MAKE) --no-print-directory own-checks own-checks-faults FINAL_DIR=$(ECO_BUILD)/final CHECKS_DIR=$(ECO_CHECKS_DIR)
 	$(MAKE) --no-print-directory check-lef check-lef-fault LEF_LAYOUT=$(ECO_BUILD)
 	$(MAKE) --no-print-directory sdc-check sdc-check-fault BUILD=$(ECO_BUILD) SDC_SIGNOFF=$(ECO_SIGNOFF)
