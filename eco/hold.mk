@@ -17,7 +17,7 @@ ECO_MODES      := func shift bist
 
 .PRECIOUS: $(ECO_BUILD)/%/inputs.sha
 .PHONY: hold-eco eco-select eco-timing eco-views eco-except eco-except-check eco-except-fault \
-	eco-own-checks signoff-eco eco-select-fault eco-edit-fault
+	eco-own-checks signoff-eco eco-select-fault eco-edit-fault picture-eco
 
 # ----------------------------------------------------------------------------
 # Stage inputs
@@ -147,6 +147,23 @@ eco-except-fault: $(ECO_BUILD)/edit/except.toml
 	  echo "FAIL $@: the check passed a list with a name dropped"; exit 1; fi
 	@grep -q '^FAIL eco-except-check' $(ECO_BUILD)/except_fault/check.log || { echo "FAIL $@: no finding"; exit 1; }
 	@echo "pass $@: the check failed on a list with one name dropped, as it must"
+
+# ----------------------------------------------------------------------------
+# Pictures: the ECO's routed layout, and its edits over the core
+# ----------------------------------------------------------------------------
+ECO_MACRO_LEFS := $(foreach cell,fakeregfile_128x64 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lef/$(cell).lef)
+
+picture-eco: runs/pme_eco_routed.png runs/pme_eco_edits.png
+
+runs/pme_eco_routed.png: $(ECO_BUILD)/final/pme.def flow/picture.tcl
+	STAGE=final LAYOUT_DIR=$(ECO_BUILD) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl \
+		> $(ECO_BUILD)/final/picture.log 2>&1 || { tail -5 $(ECO_BUILD)/final/picture.log; exit 1; }
+	cp $(ECO_BUILD)/final/pme.png $@
+
+# Core margins as flow/settings.tcl sets them
+runs/pme_eco_edits.png: $(ECO_RELEASE)/pme.def $(ECO_BUILD)/final/pme.def eco/hold_picture.py
+	$(PYTHON) eco/hold_picture.py --release-def $(ECO_RELEASE)/pme.def --eco-def $(ECO_BUILD)/final/pme.def \
+		--macro-lef $(ECO_MACRO_LEFS) --margin 1.296 1.080 --out $@
 
 # ----------------------------------------------------------------------------
 # Fault cases of the selection's and the edit's own checks

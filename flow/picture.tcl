@@ -4,7 +4,11 @@
 # STAGE names the stage folder whose DEF is drawn: place (default) or final.
 
 source flow/settings.tcl
+# LAYOUT_DIR names another layout folder, such as the ECO's.
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
+if {[info exists ::env(LAYOUT_DIR)]} {
+  set build_dir $::env(LAYOUT_DIR)
+}
 read_lef $tech_lef
 foreach lef $cell_lefs {
   read_lef $lef
