@@ -22,7 +22,7 @@ SDC_NETLIST := $(abspath $(BUILD)/final/pme.v $(BUILD)/final/pme.spef)
 
 .SECONDEXPANSION:
 .PHONY: sdc sdc-check sdc-check-fault sdc-compare sdc-fault-input-delay sdc-fault-port sdc-fault-error \
-	sdc-fault-reason sdc-fault-source sdc-fault-label sdc-fault-gate
+	sdc-fault-reason sdc-fault-source sdc-fault-label sdc-fault-gate sdc-fault-gate-pin
 .NOTPARALLEL: sdc sdc-check-fault $(SDC_DIR)/slack.rpt $(SDC_DIR)/compare.rpt
 .SECONDARY: $(foreach mode,$(SDC_MODES),$(SDC_DIR)/work/$(mode)/raw.sdc)
 
@@ -147,6 +147,16 @@ sdc-fault-gate: $(SDC_DIR)/pme_shift.sdc tests/cases/sdc_gate_test_held.sed flow
 	  MODE=shift CORNER=SS SDC_FILE=$(SDC_FAULT_DIR)/gate/pme_shift.sdc RESULT=$(SDC_FAULT_DIR)/gate/shift_SS.row \
 	  $(SDC_STA),^FAIL sdc readback shift SS: .*registers unclocked or untimed: [1-9])
 
+# The shift mode file holds the gate's enable pin at 1, which no released port
+# frees: the writer must stop rather than write constraints that time nothing
+# behind the gate
+sdc-fault-gate-pin: tests/cases/sdc_gate_pin_held.sed flow/sdc_write.tcl $(COMMON) $(CONSTRAINTS) $(SDC_ROUTED)
+	@rm -rf $(SDC_FAULT_DIR)/gate_pin
+	$(call sdc_patch,tests/cases/sdc_gate_pin_held.sed,constraints/shift.sdc,$(SDC_FAULT_DIR)/gate_pin/shift.sdc)
+	$(call sdc_expect_failure,$(SDC_FAULT_DIR)/gate_pin/write.log,\
+	  MODE=shift BUILD_DIR=$(BUILD) MODE_SDC=$(SDC_FAULT_DIR)/gate_pin/shift.sdc SDC_WORK=$(SDC_FAULT_DIR)/gate_pin/work \
+	  $(PNR) $(PNR_FLAGS) flow/sdc_write.tcl,^FLOW-ERROR: clock gate pin .*/ENA stays at 1)
+
 sdc-check-fault: sdc-fault-input-delay sdc-fault-port sdc-fault-error sdc-fault-reason sdc-fault-source \
-	sdc-fault-label sdc-fault-gate
+	sdc-fault-label sdc-fault-gate sdc-fault-gate-pin
 	@echo "sdc-check-fault passed: every fault case failed"

@@ -12,6 +12,11 @@ if {![dict exists $sdc_modes $mode]} {
 }
 set mode_sdc [dict get $sdc_modes $mode]
 set folder $build_dir/sdc/work/$mode
+# A fault case gives a patched copy of the mode file and a folder of its own
+if {[info exists ::env(MODE_SDC)] && [info exists ::env(SDC_WORK)]} {
+  set mode_sdc $::env(MODE_SDC)
+  set folder $::env(SDC_WORK)
+}
 file mkdir $folder
 file delete $folder/raw.sdc
 set record [open $folder/record.txt w]
