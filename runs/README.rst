@@ -29,11 +29,13 @@ area is that of cells, taps and macros without fill.
    R12    e86aaa8     sign-off, PASS       +67.2     0          +5.1      none      pass        13,359
    R13    d2d2afe     ECO sign-off, PASS   +66.9     0          +5.3      none      pass        13,259
    R14    2d4e170     two sign-offs, PASS  +66.9     0          +5.3      none      pass        13,259
+   R15    ebc4e2c     two sign-offs, PASS  +66.9     0          +5.3      none      pass        13,259
    =====  ==========  ===================  ========  =========  ========  ========  ==========  =============
 
 \* before repair, by ideal clocks and fan-out wires. \** at 33 slots, with macros, as synthesized.
 R09's hold is that of R06's layout in the flow's own extraction, functional mode at FF. R13's row is the ECO's
-layout, whose start is R12's, and R14's is release 1.1's, whose run also signed off release 1.0 as R12 did.
+layout, whose start is R12's, and R14's and R15's are release 1.1's, whose runs also signed off release 1.0 as R12
+did.
 
 The records are listed below.
 
@@ -65,8 +67,11 @@ The records are listed below.
                                         cells in, SIGNOFF PASS of pme-eco with the ECO's goals
    R14    ``r14_release.rst``           release 1.1: ``make signoff`` of a clean checkout passes both sign-offs,
                                         release 1.0's and the ECO's, and ``make handoff`` builds its package
+   R15    ``r15_release_checks.rst``    the same from a clean checkout with fault cases for the ECO's
+                                        selection and edit and for the SDC writer: equal layouts and figures
    =====  ============================  ====================================================================
 
 R02 ran from a copy of the synthesized netlist of 32 slots with a constraints file that differed from the committed
 one only in the test-pin and reset lines that commit 4a1dbd9 then made; its commit is the flow's. The layout picture
-``pme_placed.png`` is of R03's placed design.
+``pme_placed.png`` is of R03's placed design. ``pme_eco_routed.png`` and ``pme_eco_edits.png`` are of the ECO's
+layout of R13, which R14 and R15 built again byte for byte; ``make picture-eco`` draws them.
