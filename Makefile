@@ -6,14 +6,14 @@
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
+include flow/grade.mk
 include tools/tools.mk
 include tools/pnr.mk
 include tools/mutant_proof.mk
 -include model/model.mk
 
-BUILD      := build/pme
 NETLIST    ?= $(SYNTH_NETLIST)
-FLOW_SDC   ?= constraints/flow.sdc
+FLOW_SDC   ?= $(CONSTRAINTS_DIR)/flow.sdc
 OPENROAD   ?= openroad
 PYTHON     ?= python3
 KLAYOUT_PY ?= $(or $(PYTHON_EXE),python3)
@@ -23,7 +23,7 @@ export NETLIST FLOW_SDC ROUTED
 
 STAGES      := floorplan scan_swap pdn place_global scan_stitch place_detail cts route_global route_detail eco fill final
 COMMON      := flow/settings.tcl flow/load.tcl
-CONSTRAINTS := $(wildcard constraints/*.sdc) $(FLOW_SDC)
+CONSTRAINTS := $(wildcard $(CONSTRAINTS_DIR)/*.sdc) $(FLOW_SDC)
 CORNERS     := slow fast
 
 # ----------------------------------------------------------------------------
@@ -152,7 +152,7 @@ eco:
 # Sign-off: everything from the netlist to GDS, the sign-off run, own checks
 # ----------------------------------------------------------------------------
 SIGNOFF        ?= signoff
-SIGNOFF_CONFIG ?= signoff/pme.toml
+SIGNOFF_CONFIG ?= $(GRADE_CONFIG)
 SIGNOFF_CORES  ?= 8
 PROJECT_CHECKS ?= check_floorplan check_floorplan_fault own-checks own-checks-faults \
                   check-lef check-lef-fault sdc-check sdc-check-fault

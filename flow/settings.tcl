@@ -175,3 +175,10 @@ foreach vt {R L SL} {
 }
 set physical_cells    [list $tap_master {*}$fill_cells]
 set rc_rules          $platform_dir/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# Grade: the 1 GHz grade's settings replace some of the above
+# ----------------------------------------------------------------------------
+if {[info exists ::env(PME_GRADE)] && $::env(PME_GRADE) ne ""} {
+  source flow/grade_$::env(PME_GRADE).tcl
+}
