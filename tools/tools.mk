@@ -23,17 +23,17 @@ SYNTH_RC      := $(FLOW_HOME)/platforms/asap7/setRC.tcl
 SYNTH_RTL := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
 # Synthesis
-SYNTH_DIR     := build/pme/synth
+SYNTH_DIR     := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/pme.v
-SYNTH_SDC     := constraints/flow.sdc
-SYNTH_SDC_ALL := $(SYNTH_SDC) $(addprefix constraints/,clocks.sdc common.sdc drive.sdc ports.sdc)
+SYNTH_SDC     := $(CONSTRAINTS_DIR)/flow.sdc
+SYNTH_SDC_ALL := $(SYNTH_SDC) $(addprefix $(CONSTRAINTS_DIR)/,clocks.sdc common.sdc drive.sdc ports.sdc)
 
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
 # Synthesis reruns when the content of its inputs changes: the stamp holds their
 # hashes and is rewritten only when one differs, as the layout stages' stamps are.
-SYNTH_STAMP := build/pme/synth_inputs.sha
+SYNTH_STAMP := $(BUILD)/synth_inputs.sha
 
 $(SYNTH_STAMP): $(SYNTH_RTL) $(SYNTH_SDC_ALL) tools/synth.tcl FORCE
 	@test -n "$(SYNTH_RTL)"
@@ -66,7 +66,7 @@ endef
 
 .PHONY: equivalence-synth equivalence-place
 equivalence-synth: $(SYNTH_NETLIST)
-	$(call eqcheck_run,$(realpath build)/pme/eqcheck-synth,$(SYNTH_NETLIST))
+	$(call eqcheck_run,$(realpath build)/$(notdir $(BUILD))/eqcheck-synth,$(SYNTH_NETLIST))
 
-equivalence-place: build/pme/place/pme.v $(SYNTH_NETLIST)
-	$(call eqcheck_run,$(realpath build)/pme/eqcheck-place,build/pme/place/pme.v)
+equivalence-place: $(BUILD)/place/pme.v $(SYNTH_NETLIST)
+	$(call eqcheck_run,$(realpath build)/$(notdir $(BUILD))/eqcheck-place,$(BUILD)/place/pme.v)
