@@ -183,3 +183,4 @@ include flow/reports.mk
 include flow/sdc.mk
 include eco/hold.mk
 include flow/handoff.mk
+include flow/classes.mk
