@@ -481,3 +481,64 @@ the chains invert. They are stitched by location after global placement into 16 
 has 11,154 scan flops, so a chain holds 697 or 698, within one flop of each other where 5% would allow 35. A chain
 shifts in 7 us at 100 MHz. ``scan_en`` gets a buffer tree, and no chain ends on a
 synchronizer's first stage.
+
+17 The 1 GHz grade
+==================
+
+The GPU's faster bin runs each partition's engine at 1 GHz. The chip keeps one place, one outline and one pin map
+for the engine in both bins, so the 1 GHz grade has release 1.0's die and core, ports, pin shapes and pin order, and
+M9 supply straps; everything inside the outline may change. Its sign-off name is ``pme-1g``, its configuration
+``signoff/pme_1g.toml`` includes the locked ``signoff/pme_1g.limits.toml``, its constraints are in
+``constraints/1g/`` and it builds in ``build/pme_1g/`` (``make GRADE=1g``).
+
+17.1 Targets
+------------
+
+The clocks keep the 900 MHz scheme: ``axi_clk`` is the same ICG output with the same phase pin, passing core edges 1
+and 5 and the fall between, so it stays synchronous at half the core rate.
+
+.. table:: Clocks of the 1 GHz grade
+
+   ==========  ==========  ==========  ==========================================
+   Clock       900 MHz     1 GHz       Derivation
+   ==========  ==========  ==========  ==========================================
+   core_clk    1.111 ns    1.000 ns    1 / 1 GHz
+   axi_clk     2.222 ns    2.000 ns    two core periods (edges 1, 2, 5)
+   scan_clk    10 ns       10 ns       shift at 100 MHz, unchanged
+   ==========  ==========  ==========  ==========================================
+
+Setup uncertainty stays 30 ps and hold uncertainty 8 ps. Setup closes at SS (0.63 V, 100 C) with 5% OCV, and hold at
+SS, TT and FF, in the modes ``func``, ``shift`` and ``bist``.
+
+Each port budget keeps its 900 MHz share of the period, to the nearest 5 ps: the budget times 1,000 / 1,111 (2,000 /
+2,222 for AXI4-Lite). The internal time is then the period less the budget and the setup uncertainty, 10% shorter
+than at 900 MHz for every group.
+
+.. table:: Port budgets of the 1 GHz grade
+
+   ==============================  ==========  ==============  ==========  ==========  ==========
+   Path                            900 MHz     Scaled          Budget      Internal    With OCV
+   ==============================  ==========  ==============  ==========  ==========  ==========
+   Access in and out               500 ps      450.0 ps        450 ps      520 ps      495 ps
+   MMU                             555 ps      499.5 ps        500 ps      470 ps      448 ps
+   Tier A                          445 ps      400.5 ps        400 ps      570 ps      543 ps
+   Tier B                          610 ps      549.0 ps        550 ps      420 ps      400 ps
+   Descriptor                      445 ps      400.5 ps        400 ps      570 ps      543 ps
+   Other ports, phase to the ICG   445 ps      400.5 ps        400 ps      570 ps      543 ps
+   AXI4-Lite (2 ns)                1,110 ps    999.1 ps        1,000 ps    970 ps      924 ps
+   Every port in shift (10 ns)     4 ns        4 ns            4 ns        5,970 ps    5,686 ps
+   ==============================  ==========  ==============  ==========  ==========  ==========
+
+The reset pins' bound (section 4) follows the east-edge input: 1,000 - 400 - 30 = 570 ps, against 636 ps at 900 MHz.
+
+The macros' power follows the clock: 3 mW x 1.111 = 3.34 mW for each two-port macro and 2 mW x 1.111 = 2.23 mW for
+each 256x64 macro, rounded up, 44.5 mW for the 14 against 40 mW. Static IR drop stays at most 3% a rail (18.9 mV at
+SS). The workload power at SS is reported beside release 1.1's 120.09 mW (run R15); with the clock and the macros it
+is expected about 11% higher, as most of it is switching.
+
+Every other target is the 900 MHz grade's: release 1.0's outline (die area at most 24,945.5 um2), 56% utilization by
+the project's own check, signals on M1 to M7 and power on M8 and M9, SLVT at most 25% of the cells, 16 chains within
+5%, the BIST run of all 14 macros under 30,000 cycles and passing on the routed netlist, a miss latency of at most 4
+cycles and a first replay of at most 5, a page time of at most 1,056 cycles, and one flat block of about 50,000
+cells with 14 collared macros. The latencies and the page time are counted in cycles, so the same RTL meets them at
+either clock.
