@@ -157,18 +157,46 @@ SIGNOFF_CORES  ?= 8
 PROJECT_CHECKS ?= check_floorplan check_floorplan_fault own-checks own-checks-faults \
                   check-lef check-lef-fault sdc-check sdc-check-fault
 
-# Release 1.0 first, then the hold-cell ECO on its routed layout (eco/hold.mk)
-signoff: final views $(PROJECT_CHECKS)
+.PHONY: signoff-layout signoff-900 signoff-1g
+
+# One grade's layout, views and own checks, then its sign-off run
+signoff-layout: final views $(PROJECT_CHECKS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+
+# The 900 MHz grade: release 1.0, then the hold-cell ECO on its routed layout
+# (eco/hold.mk), which is release 1.1
+signoff-900: signoff-layout
 	$(MAKE) --no-print-directory signoff-eco
+
+# The 1 GHz grade, in its own folders, on fewer sign-off cores so that both
+# grades fit the machine's 15 side by side (layout 4 threads, sign-off 8 and 6)
+SIGNOFF_CORES_1G ?= 6
+signoff-1g:
+	$(MAKE) --no-print-directory GRADE=1g signoff-layout SIGNOFF_CORES=$(SIGNOFF_CORES_1G)
+
+# Both grades. Release 1.0's routed layout comes first, since the 1 GHz
+# grade's frozen check starts from it; then the grades run side by side, the
+# 1 GHz grade's output in build/signoff-1g.log, and the target fails if either
+# grade does.
+signoff:
+	$(MAKE) --no-print-directory final
+	@mkdir -p build
+	@$(MAKE) --no-print-directory signoff-1g > build/signoff-1g.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory signoff-900; status=$$?; \
+	wait $$grade; grade_status=$$?; \
+	echo "1 GHz grade (build/signoff-1g.log), last lines:"; tail -n 5 build/signoff-1g.log; \
+	[ $$status -eq 0 ] || echo "FAIL signoff: the 900 MHz grade failed"; \
+	[ $$grade_status -eq 0 ] || echo "FAIL signoff: the 1 GHz grade failed, see build/signoff-1g.log"; \
+	[ $$status -eq 0 ] && [ $$grade_status -eq 0 ]
 
 # ----------------------------------------------------------------------------
 # Continuous integration: bench, coverage and mutants on the RTL, the flow to
 # detailed placement with its checks, equivalence of that netlist, and the
-# early sign-off of its constraints and taps
+# early sign-off of its constraints and taps; for the 1 GHz grade the flow to
+# detailed placement, its checks and its early sign-off
 # ----------------------------------------------------------------------------
-.PHONY: ci ci-function ci-layout ci-early
-ci: ci-function ci-layout ci-early equivalence-place
+.PHONY: ci ci-function ci-layout ci-early ci-1g
+ci: ci-function ci-layout ci-early equivalence-place ci-1g
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
@@ -176,7 +204,11 @@ ci-function:
 ci-layout: place check_floorplan check_floorplan_fault
 
 ci-early: place
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(BUILD)/place/pme.def --out build/signoff/ci-early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(BUILD)/place/pme.def --out build/signoff/ci-early$(GRADE)
+
+# The 1 GHz grade to detailed placement, with its floorplan checks and early sign-off
+ci-1g:
+	$(MAKE) --no-print-directory GRADE=1g ci-layout ci-early
 
 -include tests/checks.mk
 include flow/reports.mk

@@ -7,10 +7,13 @@ ifeq ($(VIEW_CORNERS),)
 $(error flow/handoff.mk needs VIEW_CORNERS from the Makefile)
 endif
 
-# The package is built from the ECO's layout, release 1.1. Release 1.0's is
-# built with HANDOFF_LAYOUT=build/pme HANDOFF_RELEASE=1.0.
+# The 900 MHz package is built from the ECO's layout, release 1.1. Release
+# 1.0's is built with HANDOFF_LAYOUT=build/pme HANDOFF_RELEASE=1.0. The 1 GHz
+# grade's package (make GRADE=1g handoff) takes its own layout, folder, grade
+# and release from flow/grade.mk.
 HANDOFF_LAYOUT    ?= $(ECO_BUILD)
 HANDOFF_RELEASE   ?= 1.1
+HANDOFF_GRADE     ?= 900 MHz
 HANDOFF           := $(HANDOFF_LAYOUT)/handoff
 HANDOFF_VIEWS     := $(HANDOFF_LAYOUT)/views
 HANDOFF_LEF       := $(FLOW_HOME)/platforms/asap7/lef
@@ -79,7 +82,7 @@ handoff: $(HANDOFF_FILES) flow/manifest.py
 	@for file in $(HANDOFF)/*; do \
 	  case " $(HANDOFF_FILES) $(HANDOFF)/MANIFEST " in *" $$file "*) ;; *) echo "removing $$file"; rm -rf "$$file";; esac; \
 	done
-	$(PYTHON) flow/manifest.py --release $(HANDOFF_RELEASE) --out $(HANDOFF)/MANIFEST $(HANDOFF_FILES)
+	$(PYTHON) flow/manifest.py --release $(HANDOFF_RELEASE) --grade "$(HANDOFF_GRADE)" --out $(HANDOFF)/MANIFEST $(HANDOFF_FILES)
 	@cat $(HANDOFF)/MANIFEST
 
 # ----------------------------------------------------------------------------

@@ -29,6 +29,7 @@ def main():
     parser = argparse.ArgumentParser(description="manifest of the hand-off files")
     parser.add_argument("--out", required=True)
     parser.add_argument("--release", required=True)
+    parser.add_argument("--grade", required=True, help="the clock grade of the package, such as '1 GHz'")
     parser.add_argument("files", nargs="+")
     args = parser.parse_args()
 
@@ -57,13 +58,14 @@ def main():
     with open(temporary, "w") as out:
         out.write("# Hand-off files of pme\n")
         out.write(f"release {args.release}\n")
+        out.write(f"grade {args.grade}\n")
         out.write(f"commit {commit}\n")
         out.write(f"checkout {state}\n\n")
         out.write(f"{'file':24s} {'bytes':>12s}  sha256\n")
         for name, size, digest in rows:
             out.write(f"{name:24s} {size:12d}  {digest}\n")
     os.replace(temporary, args.out)
-    print(f"pass manifest: release {args.release}, {len(rows)} files, commit {commit[:12]}, checkout {'modified' if changed else 'clean'}")
+    print(f"pass manifest: release {args.release}, grade {args.grade}, {len(rows)} files, commit {commit[:12]}, checkout {'modified' if changed else 'clean'}")
     return 0
 
 

@@ -4,7 +4,7 @@
 
 include tools/sim.mk
 
-CHECKS_DIR   := build/own-checks
+CHECKS_DIR   ?= $(GRADE_CHECKS)
 FINAL_DIR    := $(BUILD)/final
 CHAIN_MAP    := $(BUILD)/scan_stitch/chains.map
 MACRO_MODELS := tb/pme_fault_pkg.sv tb/fakeregfile_128x64.sv tb/fakeram_256x64.sv
