@@ -97,6 +97,15 @@ runs/pme_routed.png: $(BUILD)/final/pme.def flow/picture.tcl
 	STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
 	cp $(BUILD)/final/pme.png $@
 
+# The 1 GHz grade's routed layout, from its folder whatever the grade
+.PHONY: picture-1g
+picture-1g: runs/pme_1g_routed.png
+
+runs/pme_1g_routed.png: build/pme_1g/final/pme.def flow/picture.tcl
+	STAGE=final LAYOUT_DIR=build/pme_1g QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl \
+		> build/pme_1g/final/picture.log 2>&1 || { tail -5 build/pme_1g/final/picture.log; exit 1; }
+	cp build/pme_1g/final/pme.png $@
+
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets of the placed design
 # ----------------------------------------------------------------------------

@@ -125,6 +125,20 @@ dict for {macro terms} $macro_terms {
     }
   }
   set branch [[[lindex [dict get $leaves $best] 2] findITerm A] getNet]
+  # A planned schedule clocks the macros earlier: their buffer hangs that many
+  # tree levels above the leaf's input
+  for {set level 0} {$level < $macro_clock_levels_up} {incr level} {
+    set driver ""
+    foreach term [$branch getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || ![string match {BUF*} [[$driver getMaster] getName]]} {
+      fail "no tree buffer [expr {$level + 1}] levels above the leaf nearest $macro"
+    }
+    set branch [[$driver findITerm A] getNet]
+  }
 
   # Outside the halo, on the side of the pins
   set inst [[block] findInst $macro]

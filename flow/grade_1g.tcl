@@ -15,3 +15,4 @@ set netlist           [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$
 # ----------------------------------------------------------------------------
 set sdc_flow          [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/1g/flow.sdc"}]
 set sdc_modes         {func constraints/1g/func.sdc bist constraints/1g/bist.sdc shift constraints/1g/shift.sdc}
+set core_period_ps    1000

@@ -45,6 +45,8 @@ foreach {corner process} {slow SS fast FF} {
 # ----------------------------------------------------------------------------
 set sdc_flow          [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/flow.sdc"}]
 set sdc_modes         {func constraints/func.sdc bist constraints/bist.sdc shift constraints/shift.sdc}
+# Core clock period of the grade, for the project's own checks; the constraints set the clocks
+set core_period_ps    1111
 
 # ----------------------------------------------------------------------------
 # Floorplan: outline
@@ -152,6 +154,10 @@ set cts_root_buffer   BUFx12_ASAP7_75t_L
 set cts_max_skew      40
 set macro_clock_pins  {clk rclk wclk}
 set macro_clock_cell  BUFx16f_ASAP7_75t_L
+# Tree levels above the nearest leaf buffer's input at which the macros' clock
+# buffers hang: 0 for both grades. One level clocks the macros about 50 ps
+# ahead of the registers (run R17's trial, not taken).
+set macro_clock_levels_up 0
 set clock_gate_cells  ICG*
 set setup_margin      0
 set hold_margin       10

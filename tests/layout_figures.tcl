@@ -16,9 +16,9 @@ set chain_spread_limit 0.05
 # buffers that hold repair and an ECO add after routing.
 set utilization_band   0.02
 # Every register and macro is held to the skew that sign-off allows between
-# port registers, 5% of the core period, because the tree is balanced for
-# internal paths as well as ports.
-set skew_limit_ps      55.5
+# port registers, 5% of the grade's core period (55.5 ps at 900 MHz, 50 ps at
+# 1 GHz), because the tree is balanced for internal paths as well as ports.
+set skew_limit_ps      [expr {0.05 * $core_period_ps}]
 # The insertion delay is held to 300 ps. With 5% early and late derates on two
 # branches that share only the root, it then costs a path at most 30 ps, the
 # setup uncertainty.
