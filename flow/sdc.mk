@@ -113,11 +113,11 @@ sdc-fault-error: $(SDC_DIR)/pme_func.sdc tests/cases/sdc_library_unknown.sed flo
 	  $(SDC_STA),^FAIL sdc readback func SS: read_sdc .*Error)
 
 # sdc_source_fault: $(1) folder, $(2) sed case, $(3) mode file, $(4) line the failure must print. The func
-# constraints are composed again from copies of the mode files, one of them patched.
+# constraints are composed again from copies of the grade's mode files, one of them patched.
 define sdc_source_fault
 	@rm -rf $(SDC_FAULT_DIR)/$(1)
-	@mkdir -p $(SDC_FAULT_DIR)/$(1)/constraints
-	@cp constraints/*.sdc $(SDC_FAULT_DIR)/$(1)/constraints/
+	@mkdir -p $(SDC_FAULT_DIR)/$(1)/$(CONSTRAINTS_DIR)
+	@cp $(CONSTRAINTS_DIR)/*.sdc $(SDC_FAULT_DIR)/$(1)/$(CONSTRAINTS_DIR)/
 	$(call sdc_patch,$(2),$(3),$(SDC_FAULT_DIR)/$(1)/$(3))
 	$(call sdc_expect_failure,$(SDC_FAULT_DIR)/$(1)/compose.log,\
 	  SDC_SOURCES=$(SDC_FAULT_DIR)/$(1) $(TCLSH) flow/sdc_compose.tcl func $(SDC_DIR)/work/func \
@@ -126,11 +126,11 @@ endef
 
 # The reason of one exception is removed
 sdc-fault-reason: $(SDC_DIR)/work/func/raw.sdc tests/cases/sdc_reason_removed.sed flow/sdc_compose.tcl
-	$(call sdc_source_fault,reason,tests/cases/sdc_reason_removed.sed,constraints/common.sdc,exception without a written reason)
+	$(call sdc_source_fault,reason,tests/cases/sdc_reason_removed.sed,$(CONSTRAINTS_DIR)/common.sdc,exception without a written reason)
 
 # The label of one port group is removed
 sdc-fault-label: $(SDC_DIR)/work/func/raw.sdc tests/cases/sdc_label_removed.sed flow/sdc_compose.tcl
-	$(call sdc_source_fault,label,tests/cases/sdc_label_removed.sed,constraints/ports.sdc,port group without a label)
+	$(call sdc_source_fault,label,tests/cases/sdc_label_removed.sed,$(CONSTRAINTS_DIR)/ports.sdc,port group without a label)
 
 sdc-fault-source: $(SDC_DIR)/work/func/raw.sdc tests/cases/sdc_helper_sourced.sed flow/sdc_compose.tcl
 	@rm -rf $(SDC_FAULT_DIR)/sourced
@@ -152,7 +152,7 @@ sdc-fault-gate: $(SDC_DIR)/pme_shift.sdc tests/cases/sdc_gate_test_held.sed flow
 # behind the gate
 sdc-fault-gate-pin: tests/cases/sdc_gate_pin_held.sed flow/sdc_write.tcl $(COMMON) $(CONSTRAINTS) $(SDC_ROUTED)
 	@rm -rf $(SDC_FAULT_DIR)/gate_pin
-	$(call sdc_patch,tests/cases/sdc_gate_pin_held.sed,constraints/shift.sdc,$(SDC_FAULT_DIR)/gate_pin/shift.sdc)
+	$(call sdc_patch,tests/cases/sdc_gate_pin_held.sed,$(CONSTRAINTS_DIR)/shift.sdc,$(SDC_FAULT_DIR)/gate_pin/shift.sdc)
 	$(call sdc_expect_failure,$(SDC_FAULT_DIR)/gate_pin/write.log,\
 	  MODE=shift BUILD_DIR=$(BUILD) MODE_SDC=$(SDC_FAULT_DIR)/gate_pin/shift.sdc SDC_WORK=$(SDC_FAULT_DIR)/gate_pin/work \
 	  $(PNR) $(PNR_FLAGS) flow/sdc_write.tcl,^FLOW-ERROR: clock gate pin .*/ENA stays at 1)
