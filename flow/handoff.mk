@@ -7,12 +7,12 @@ ifeq ($(VIEW_CORNERS),)
 $(error flow/handoff.mk needs VIEW_CORNERS from the Makefile)
 endif
 
-# The 900 MHz package is built from the ECO's layout, release 1.1. Release
-# 1.0's is built with HANDOFF_LAYOUT=build/pme HANDOFF_RELEASE=1.0. The 1 GHz
-# grade's package (make GRADE=1g handoff) takes its own layout, folder, grade
-# and release from flow/grade.mk.
+# The 900 MHz package of release 1.2 is built from the ECO's layout, which is
+# release 1.1's unchanged. Release 1.0's is built with HANDOFF_LAYOUT=build/pme
+# HANDOFF_RELEASE=1.0. The 1 GHz grade's package (make GRADE=1g handoff) takes
+# its own layout, folder, grade and release from flow/grade.mk.
 HANDOFF_LAYOUT    ?= $(ECO_BUILD)
-HANDOFF_RELEASE   ?= 1.1
+HANDOFF_RELEASE   ?= 1.2
 HANDOFF_GRADE     ?= 900 MHz
 HANDOFF           := $(HANDOFF_LAYOUT)/handoff
 HANDOFF_VIEWS     := $(HANDOFF_LAYOUT)/views
