@@ -75,3 +75,7 @@ start  = "build/pme/final/pme.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 layers = ["M9"]
 reason = "the 1 GHz grade drops into the place of release 1.1 in both bins of the chip: same die and core, ports, pin shapes and order, and M9 supply straps; everything inside the outline may change"
+
+# The workload runs at the grade's core period: the bench's clock is 1.111 ns unless told
+[power]
+workload = "test=workload +period_ns=1.000"
