@@ -16,6 +16,23 @@ pme,setup_slack_ns,0.067165
 pme,synth_cells,50195
 pme,timed_endpoints,74405
 pme,wire_length_um,521794
+pme-1g,bench_bist_cycles,5124
+pme-1g,bench_miss_latency,3
+pme-1g,bench_page_cycles,1044
+pme-1g,bench_replay_latency,4
+pme-1g,cell_area_um2,8679.69
+pme-1g,core_area_um2,24203.6
+pme-1g,die_area_um2,24945.4
+pme-1g,excepted_endpoints,12
+pme-1g,exceptions,11
+pme-1g,hold_slack_ns,0.009227
+pme-1g,max_delays_ns,0.57
+pme-1g,period_ns,1
+pme-1g,power_mw,133.625
+pme-1g,setup_slack_ns,0.033886
+pme-1g,synth_cells,50282
+pme-1g,timed_endpoints,74405
+pme-1g,wire_length_um,514187
 pme-eco,bench_bist_cycles,5124
 pme-eco,bench_miss_latency,3
 pme-eco,bench_page_cycles,1044
