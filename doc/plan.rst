@@ -542,3 +542,16 @@ the project's own check, signals on M1 to M7 and power on M8 and M9, SLVT at mos
 cycles and a first replay of at most 5, a page time of at most 1,056 cycles, and one flat block of about 50,000
 cells with 14 collared macros. The latencies and the page time are counted in cycles, so the same RTL meets them at
 either clock.
+
+17.2 Implementation
+-------------------
+
+Release 1.1's layout, timed with the grade's constraints (run R16), missed by 53 ps on 20 logic endpoints in the
+held counters, the sequencer and the invalidation unit; the fence compare, the copy buffer's buses, the held
+queue's reads into replay, the descriptor macros, every port group and the AXI domain passed. So the grade keeps
+the RTL (``SLOTS`` = 33, no patch), the floorplan, the macro places and the power grid of release 1.0, and is
+synthesized and laid out at its own constraints (run R17). Its flow constraints time ``scan_en`` for hold only,
+since no mode times it at the core clock. The SLVT share came out at 3.4% of the cells with the same dont-use
+list and repair steps, far under the 25% allowed. A clock schedule that hangs the macros one tree level higher
+saved 683 of 3,810 hold cells but cost 18.5 ps of setup and put the macros 49 ps ahead of the registers, and was
+not taken.
