@@ -12,8 +12,11 @@ include tools/pnr.mk
 include tools/mutant_proof.mk
 -include model/model.mk
 
-NETLIST    ?= $(SYNTH_NETLIST)
-FLOW_SDC   ?= $(CONSTRAINTS_DIR)/flow.sdc
+# The grade's own netlist and flow constraints. These are exported to the
+# layout scripts, so they are set here rather than taken from the environment:
+# a grade's sub-make would otherwise inherit the other grade's.
+NETLIST    := $(SYNTH_NETLIST)
+FLOW_SDC   := $(CONSTRAINTS_DIR)/flow.sdc
 OPENROAD   ?= openroad
 PYTHON     ?= python3
 KLAYOUT_PY ?= $(or $(PYTHON_EXE),python3)
