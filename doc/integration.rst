@@ -15,7 +15,12 @@ and its supply pins on M9. Every port is registered inside the block, and every 
 two flop outputs (section 4). The ports, messages and registers are specified in the Ajuga-PME interface
 specification. This datasheet gives what chip integration and the test team need beyond it.
 
-This datasheet is of release 1.1, whose layout is release 1.0's with a hold-cell ECO. The ECO took out 1,460 hold
+The block has two grades in one outline and one pin map, for the GPU's two bins: the 900 MHz grade, whose layout
+is release 1.1's, and the 1 GHz grade of release 1.2, a layout of its own built from the same RTL (section 12).
+Release 1.2 is not yet declared: the 1 GHz grade is signed off (run R17), and its clean-checkout sign-off is still
+to run. Sections 1 to 11 give the 900 MHz grade; the 1 GHz grade keeps them but for what section 12 states.
+
+The 900 MHz grade is release 1.1, whose layout is release 1.0's with a hold-cell ECO. The ECO took out 1,460 hold
 cells and put 237 of the kit's delay cells (``HB1xp67`` to ``HB4xp67``) in place of chains of them, and left the
 logic, the clock tree, the placement of every other cell, the power grid, the pins and the outline as they were.
 Unless a figure names another run, the figures below come from run R14, the sign-off of release 1.1 from a clean
@@ -414,3 +419,114 @@ The limits below are known and stated in the run records.
                                          draw, and five draws (run R13) left 69 of the 237 delay cells
                                          outside every checked window
    ====================================  =========================================================================
+
+12 The 1 GHz grade
+==================
+
+The GPU's faster bin runs each partition's engine at 1 GHz. Its grade of the block has release 1.0's outline, die
+and core, ports, pin shapes and pin order, and M9 supply straps, so it drops into the place of the 900 MHz grade
+in the chip's floorplan: the sign-off's frozen check (configuration ``pme-1g``) holds ports, pins, pin order,
+outline and every M9 shape to release 1.0's routed layout. Sections 2 (pin map), 4 to 7 (resets, modes, BIST,
+scan) and 10 (chip-level rules) hold for it as written. Inside the outline it is a layout of its own, from the same
+RTL synthesized at 1 GHz, with the same floorplan, macro places and power grid; its scan chains and its BIST map
+are its own files.
+
+.. table:: Packages by bin
+
+   ===========  ============  =======================================  ========================================
+   Bin          Grade         Package                                  Layout
+   ===========  ============  =======================================  ========================================
+   standard     900 MHz       ``make handoff``,                        release 1.1's (the ECO on release 1.0)
+                              ``build/pme_eco/handoff/``
+   faster       1 GHz         ``make GRADE=1g handoff``,               the 1 GHz grade's (run R17)
+                              ``build/pme_1g/handoff/``
+   ===========  ============  =======================================  ========================================
+
+Each package's ``MANIFEST`` names its release (1.2) and its grade. The files are those of section 9, and the views
+go together as section 9 lists, but every file of one package belongs to its own grade: the two netlists, scan
+chain orders and timing models differ, and a chip must not mix them.
+
+12.1 Clocks
+-----------
+
+.. table:: Clocks of the 1 GHz grade at the chip
+
+   ==============  ============  =========  ================================================================
+   Clock           Pin           Period     Use
+   ==============  ============  =========  ================================================================
+   ``core_clk``    ``core_clk``  1.000 ns   func and bist modes
+   ``axi_clk``     none          2.000 ns   made inside by the same clock gate, every second core edge
+   ``scan_clk``    ``core_clk``  10.0 ns    shift mode, unchanged
+   ==============  ============  =========  ================================================================
+
+``axi_clk_phase`` keeps the scheme of section 3 with the grade's budget: it must settle at most 400 ps after the
+``core_clk`` edge at the block's mean register clock arrival.
+
+.. table:: Clock tree of the 1 GHz grade (run R17)
+
+   ======  ==================================  ==========================
+   Corner  Mean insertion delay, ``core_clk``  Mean insertion, ``axi_clk``
+   ======  ==================================  ==========================
+   SS      249 ps                              255 ps
+   TT      188 ps                              191 ps
+   FF      152 ps                              153 ps
+   ======  ==================================  ==========================
+
+The skew between registers is 21.1 ps at SS and the clock slew at most 34 ps. The tree is about 27 ps later than
+the 900 MHz grade's at SS, so a chip that carries both grades balances its tree to the grade it builds.
+
+12.2 Port timing
+----------------
+
+Every port keeps its 900 MHz budget's share of the period (plan, section 17). The partner's side of each port, as
+the chip must meet it, is listed below with the worst setup slack of each group's paths inside the block, from the
+flow's extraction by ``make GRADE=1g classes``. The sign-off meets every port in all three modes at SS, TT and FF.
+
+.. table:: Port budgets of the 1 GHz grade
+
+   ==============================  ==========  ==========  ======================================
+   Ports                           Clock       Budget      Worst setup slack, SS (run R17)    
+   ==============================  ==========  ==========  ======================================
+   ``acc_in_*``, ``acc_out_*``     core_clk    450 ps      +79.5 ps
+   ``mmu_*``                       core_clk    500 ps      +85.0 ps
+   ``tiera_*``                     core_clk    400 ps      +36.1 ps
+   ``tierb_*``                     core_clk    550 ps      +31.3 ps
+   ``desc_*``                      core_clk    400 ps      +39.5 ps
+   ``s_axi_*``                     axi_clk     1,000 ps    +123.2 ps, the AXI domain
+   phase and test pins             core_clk    400 ps      more than 200 ps
+   every port in shift             scan_clk    4 ns        more than 5 ns
+   ==============================  ==========  ==========  ======================================
+
+The reset pins' maximum delay is 570 ps. The standalone SDC files of the 1 GHz grade (``make GRADE=1g sdc``) have the
+lines of section 9 with the grade's numbers, and their read-back (``make GRADE=1g sdc-check``) gave the worst slack
+below on the grade's routed netlist and flow extraction.
+
+.. table:: Worst slack with the 1 GHz grade's standalone SDC (run R17)
+
+   ======  ===========  ===========  ===========  ===========  ===========  ===========
+   Corner  func setup   func hold    shift setup  shift hold   bist setup   bist hold
+   ======  ===========  ===========  ===========  ===========  ===========  ===========
+   SS      +31.9 ps     +26.2 ps     +492.3 ps    +26.2 ps     +31.9 ps     +26.2 ps
+   TT      +137.1 ps    +16.1 ps     +516.6 ps    +16.1 ps     +137.1 ps    +16.1 ps
+   FF      +192.5 ps    +9.3 ps      +530.3 ps    +9.3 ps      +192.5 ps    +9.3 ps
+   ======  ===========  ===========  ===========  ===========  ===========  ===========
+
+Shift mode's worst setup path is the reset pins' maximum delay.
+
+12.3 Power and IR drop
+----------------------
+
+The 1 GHz grade's workload power at SS is 133.6 mW (run R17), 11.3% over the 900 MHz grade's 120.09 mW (run R15),
+of which 2.1 mW is leakage and 116.3 mW is counted in the macros, whose estimates the specification raises with the
+clock to 3.34 mW per two-port and 2.23 mW per 256x64 macro. The workload runs the bench at the grade's 1.000 ns
+period. The static IR drop inside the block is 1.99% on VDD and 1.87% on VSS at SS with ideal supplies at the
+block's M9 pins, so the chip's grid must deliver the supply at the pins within 1.0% on VDD and 1.1% on VSS for the
+3% of the specification, or budget the two levels otherwise.
+
+12.4 Hold and known limits
+--------------------------
+
+The 1 GHz grade's layout holds 3,810 hold cells (321.1 um2) and no delay cells: the hold-cell ECO of release 1.1 was
+not applied to it. The least hold slack at FF is +9.2 ps in the sign-off, and the least at a macro pin is +11.7 ps
+in the flow's extraction. The known limits of section 11 hold for this grade, but for the hold-cell and DRC-window
+rows, which are of release 1.1's ECO.

@@ -30,12 +30,21 @@ area is that of cells, taps and macros without fill.
    R13    d2d2afe     ECO sign-off, PASS   +66.9     0          +5.3      none      pass        13,259
    R14    2d4e170     two sign-offs, PASS  +66.9     0          +5.3      none      pass        13,259
    R15    ebc4e2c     two sign-offs, PASS  +66.9     0          +5.3      none      pass        13,259
+   R16    2ec8217     timing at 1 GHz      -53.4     -275.9     +5.9      n/a       n/a         13,259
+   R17    9c54545     1 GHz sign-off PASS  +33.9     0          +9.2      3 GCells  pass        13,455
+   R18    6301905     clean run, stopped   n/a       n/a        n/a       n/a       n/a         n/a
+   R19    5b95210     pme PASS, 1g FAIL    +67.2     0          +5.1      none      pass        13,359
    =====  ==========  ===================  ========  =========  ========  ========  ==========  =============
 
 \* before repair, by ideal clocks and fan-out wires. \** at 33 slots, with macros, as synthesized.
 R09's hold is that of R06's layout in the flow's own extraction, functional mode at FF. R13's row is the ECO's
 layout, whose start is R12's, and R14's and R15's are release 1.1's, whose runs also signed off release 1.0 as R12
-did.
+did. R16 timed release 1.1's layout with the 1 GHz grade's constraints in the flow's extraction (bist mode's
+setup, shift mode's hold). R17's row is the 1 GHz grade's layout, whose slack is at its own period of 1.000 ns; its
+global route left three GCells one track over, which detailed routing cleared. R18 was a clean run of ``make
+signoff`` stopped after 34 minutes when R17 found the grade's power check failing; it decided nothing and has no
+record. R19's row is release 1.0's sign-off; its 1 GHz part laid out the 900 MHz netlist and failed, and its ECO
+part had not ended when this table was written.
 
 The records are listed below.
 
@@ -69,9 +78,17 @@ The records are listed below.
                                         release 1.0's and the ECO's, and ``make handoff`` builds its package
    R15    ``r15_release_checks.rst``    the same from a clean checkout with fault cases for the ECO's
                                         selection and edit and for the SDC writer: equal layouts and figures
+   R16    ``r16_first_timing_1g.rst``   release 1.1's layout at 1 GHz misses by 53 ps on 20 logic endpoints;
+                                        every macro and port class passes, so no RTL change
+   R17    ``r17_grade_1g.rst``          the 1 GHz grade at its own constraints closes with 3.4% SLVT; the
+                                        macro clock schedule saves 683 hold cells for 18.5 ps of setup and is
+                                        not taken; the workload needs the grade's period; SIGNOFF PASS
+   R19    ``r19_release.rst``           a clean ``make signoff`` laid out the 900 MHz netlist in the 1 GHz
+                                        grade's folder, through variables exported into its sub-make; fixed
    =====  ============================  ====================================================================
 
 R02 ran from a copy of the synthesized netlist of 32 slots with a constraints file that differed from the committed
 one only in the test-pin and reset lines that commit 4a1dbd9 then made; its commit is the flow's. The layout picture
 ``pme_placed.png`` is of R03's placed design. ``pme_eco_routed.png`` and ``pme_eco_edits.png`` are of the ECO's
-layout of R13, which R14 and R15 built again byte for byte; ``make picture-eco`` draws them.
+layout of R13, which R14 and R15 built again byte for byte; ``make picture-eco`` draws them. ``pme_1g_routed.png`` is of
+the 1 GHz grade's layout of R17; ``make picture-1g`` draws it.

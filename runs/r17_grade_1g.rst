@@ -164,5 +164,5 @@ faults and record not applicable) and wrote the grade's rows of ``runs/signoff.c
    Clock skew, port skew                 16.5 ps, 9.8 ps     21.1 ps, 14.4 ps
    ====================================  ==================  ==================
 
-Not run: a clean checkout's ``make signoff``, which is run R19; timing at SS, TT and FF on the sign-off's own
-extraction was run only by the sign-off.
+Not run here: a clean checkout's ``make signoff``. Run R19 tried it, and its 1 GHz part laid out the 900 MHz
+netlist (its record); timing at SS, TT and FF on the sign-off's own extraction was run only by the sign-off.
