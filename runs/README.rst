@@ -34,6 +34,7 @@ area is that of cells, taps and macros without fill.
    R17    9c54545     1 GHz sign-off PASS  +33.9     0          +9.2      3 GCells  pass        13,455
    R18    6301905     clean run, stopped   n/a       n/a        n/a       n/a       n/a         n/a
    R19    5b95210     pme PASS, 1g FAIL    +67.2     0          +5.1      none      pass        13,359
+   R20    e19223a     1 GHz layout again   n/a       n/a        n/a       n/a       n/a         n/a
    =====  ==========  ===================  ========  =========  ========  ========  ==========  =============
 
 \* before repair, by ideal clocks and fan-out wires. \** at 33 slots, with macros, as synthesized.
@@ -44,7 +45,8 @@ setup, shift mode's hold). R17's row is the 1 GHz grade's layout, whose slack is
 global route left three GCells one track over, which detailed routing cleared. R18 was a clean run of ``make
 signoff`` stopped after 34 minutes when R17 found the grade's power check failing; it decided nothing and has no
 record. R19's row is release 1.0's sign-off; its 1 GHz part laid out the 900 MHz netlist and failed, and its ECO
-part had not ended when this table was written.
+part had not ended when this table was written. R20 built the 1 GHz grade from a clean checkout of the fix
+through the same recipe, with a layout byte for byte R17's; its record is R19's.
 
 The records are listed below.
 

@@ -37,6 +37,7 @@ signoff/pme_1g.toml`` reported:
    FAIL  slack     setup/func/SS: -0.028953 ns, held_queue.count[59] to held_queue.count[287]; 11 endpoints
    ERROR gatesim   files.synth: there is no file build/pme_1g/synth/pme.v
 
+The grade's sign-off was stopped after these findings, before its timing audit ended, so it printed no verdict.
 The slack is release 1.0's layout at 1 GHz, as run R16 found on release 1.1's (-46.8 ps there in the flow's
 extraction, -29.0 ps here in the sign-off's). The local runs of R17 had started the grade's make from a shell, where
 no such variable was set, so they built and signed off the grade's own netlist. ``make ci`` calls the grade's
@@ -52,4 +53,16 @@ environment no longer reaches a grade's layout, while one given on make's comman
 ``constraints/1g/flow.sdc``. Release 1.2 is not declared on commit 5b95210; it waits for a clean checkout of a
 commit with the fix to pass all three sign-offs.
 
-Not run here: ``make handoff`` of either grade, which the run would have started after ``make signoff``.
+Check of the fix (run R20)
+==========================
+
+Commit e19223a was cloned afresh in the same way, and ``make final`` (release 1.0's layout, as ``make signoff``
+builds it first) was followed by ``make signoff-1g``, the recipe that ``make signoff`` starts for the grade. The
+grade's sub-make now synthesized with ``constraints/1g/flow.sdc``, its floorplan stage read
+``build/pme_1g/synth/pme.v``, and the grade's routed DEF, netlist and SPEF came out byte for byte those of run R17,
+whose layout signed off. The own checks then passed on it as far as they had run when this record was written;
+the run's sign-off had not ended. ``.ci/run`` on a clean clone of commit e19223a synthesized and placed the grade
+from its own netlist as well.
+
+Not run here: ``make handoff`` of either grade, which run R19 would have started after ``make signoff``, and a
+clean ``make signoff`` of commit e19223a, which is the next run for release 1.2.
