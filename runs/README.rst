@@ -45,7 +45,7 @@ setup, shift mode's hold). R17's row is the 1 GHz grade's layout, whose slack is
 global route left three GCells one track over, which detailed routing cleared. R18 was a clean run of ``make
 signoff`` stopped after 34 minutes when R17 found the grade's power check failing; it decided nothing and has no
 record. R19's row is release 1.0's sign-off; its 1 GHz part laid out the 900 MHz netlist and failed, and its ECO
-part had not ended when this table was written. R20 built the 1 GHz grade from a clean checkout of the fix
+part, whose layout is byte for byte R15's, had not ended its sign-off when this table was written. R20 built the 1 GHz grade from a clean checkout of the fix
 through the same recipe, with a layout byte for byte R17's; its record is R19's.
 
 The records are listed below.

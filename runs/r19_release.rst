@@ -22,6 +22,10 @@ R15's:
 
    SIGNOFF PASS pme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+The ECO's routed DEF, netlist and SPEF (release 1.1, the 900 MHz grade) are byte for byte R15's too, and its own
+checks passed with their fault cases; its sign-off had passed every item through ``mutants`` but had not ended
+when this record was written, so it has no verdict here.
+
 The 1 GHz part failed. Its make ran no synthesis, and its floorplan stage read ``build/pme/synth/pme.v`` with
 ``constraints/flow.sdc``: the top-level make exports ``NETLIST`` and ``FLOW_SDC`` to the layout scripts, and the
 grade's sub-make, started from a recipe, took the 900 MHz grade's values from its environment, where the Makefile's
