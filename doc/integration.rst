@@ -415,6 +415,10 @@ The limits below are known and stated in the run records.
                                          (run R13). The least hold slack at a macro pin is +9.9 ps at FF
                                          in the sign-off, 0.1 ps under the margin that the ECO kept before
                                          routing, and no endpoint fails
+   Hold in the chip's flat timing        the block's hold was timed with the block alone (worst +5.3 ps at FF
+                                         for release 1.1, run R14); the chip's flat timing with both netlists
+                                         was not run here, and hold inside a block can read a few ps worse
+                                         there, so the 900 MHz grade's margin is thin: time its hold flat
    DRC windows                           the sign-off's DRC deck runs on 54 of the die's 270 windows in each
                                          draw, and five draws (run R13) left 69 of the 237 delay cells
                                          outside every checked window
