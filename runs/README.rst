@@ -35,6 +35,8 @@ area is that of cells, taps and macros without fill.
    R18    6301905     clean run, stopped   n/a       n/a        n/a       n/a       n/a         n/a
    R19    5b95210     pme PASS, 1g FAIL    +67.2     0          +5.1      none      pass        13,359
    R20    e19223a     1 GHz layout again   n/a       n/a        n/a       n/a       n/a         n/a
+   R21    7be4c4d     3 sign-offs, PASS    not kept  not kept   not kept  not kept  pass        not kept
+   R22    ef4359b     3 sign-offs, PASS    +66.9     0          +5.3      none      pass        13,259
    =====  ==========  ===================  ========  =========  ========  ========  ==========  =============
 
 \* before repair, by ideal clocks and fan-out wires. \** at 33 slots, with macros, as synthesized.
@@ -45,8 +47,12 @@ setup, shift mode's hold). R17's row is the 1 GHz grade's layout, whose slack is
 global route left three GCells one track over, which detailed routing cleared. R18 was a clean run of ``make
 signoff`` stopped after 34 minutes when R17 found the grade's power check failing; it decided nothing and has no
 record. R19's row is release 1.0's sign-off; its 1 GHz part laid out the 900 MHz netlist and failed, and its ECO
-part, whose layout is byte for byte R15's, had not ended its sign-off when this table was written. R20 built the 1 GHz grade from a clean checkout of the fix
-through the same recipe, with a layout byte for byte R17's; its record is R19's.
+part, whose layout is byte for byte R15's, had not ended its sign-off when this table was written. R20 built the
+1 GHz grade from a clean checkout of the fix through the same recipe, with a layout byte for byte R17's; its record
+is R19's. R21, a clean ``make signoff`` of commit 7be4c4d, gave SIGNOFF PASS for ``pme``, ``pme-eco`` and
+``pme-1g``, but its build folder and logs were lost with the machine's cache before its record was written, so its
+figures are not kept and R22 repeated it. R22's row is release 1.1's layout; its run also signed off release 1.0
+(+67.2 ps, +5.1 ps) and the 1 GHz grade (+33.9 ps at 1.000 ns, +9.2 ps), and it is release 1.2's run.
 
 The records are listed below.
 
@@ -87,6 +93,9 @@ The records are listed below.
                                         not taken; the workload needs the grade's period; SIGNOFF PASS
    R19    ``r19_release.rst``           a clean ``make signoff`` laid out the 900 MHz netlist in the 1 GHz
                                         grade's folder, through variables exported into its sub-make; fixed
+   R22    ``r22_release.rst``           release 1.2: a clean checkout of ef4359b gives SIGNOFF PASS for
+                                        ``pme``, ``pme-eco`` and ``pme-1g`` in one ``make signoff``, and both
+                                        grades' packages build
    =====  ============================  ====================================================================
 
 R02 ran from a copy of the synthesized netlist of 32 slots with a constraints file that differed from the committed
