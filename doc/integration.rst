@@ -17,8 +17,9 @@ specification. This datasheet gives what chip integration and the test team need
 
 The block has two grades in one outline and one pin map, for the GPU's two bins: the 900 MHz grade, whose layout
 is release 1.1's, and the 1 GHz grade of release 1.2, a layout of its own built from the same RTL (section 12).
-Release 1.2 is not yet declared: the 1 GHz grade is signed off (run R17), and its clean-checkout sign-off is still
-to run. Sections 1 to 11 give the 900 MHz grade; the 1 GHz grade keeps them but for what section 12 states.
+Release 1.2 holds both: a clean checkout of it signed off release 1.0's layout, the 900 MHz grade and the 1 GHz
+grade and built both packages (run R22). Sections 1 to 11 give the 900 MHz grade; the 1 GHz grade keeps them but
+for what section 12 states.
 
 The 900 MHz grade is release 1.1, whose layout is release 1.0's with a hold-cell ECO. The ECO took out 1,460 hold
 cells and put 237 of the kit's delay cells (``HB1xp67`` to ``HB4xp67``) in place of chains of them, and left the
@@ -442,13 +443,15 @@ are its own files.
    ===========  ============  =======================================  ========================================
    standard     900 MHz       ``make handoff``,                        release 1.1's (the ECO on release 1.0)
                               ``build/pme_eco/handoff/``
-   faster       1 GHz         ``make GRADE=1g handoff``,               the 1 GHz grade's (run R17)
+   faster       1 GHz         ``make GRADE=1g handoff``,               the 1 GHz grade's (runs R17 and R22)
                               ``build/pme_1g/handoff/``
    ===========  ============  =======================================  ========================================
 
 Each package's ``MANIFEST`` names its release (1.2) and its grade. The files are those of section 9, and the views
 go together as section 9 lists, but every file of one package belongs to its own grade: the two netlists, scan
-chain orders and timing models differ, and a chip must not mix them.
+chain orders and timing models differ, and a chip must not mix them. The two abstracts ``pme.lef`` are the same
+file in run R22, since the grades share outline, pins and M9 straps, and each ``pme.gds`` holds the date of its
+writing, so its SHA-256 in ``MANIFEST`` changes from one build to the next.
 
 12.1 Clocks
 -----------
