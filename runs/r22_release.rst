@@ -92,8 +92,8 @@ build to the next even where the layout does not.
 Not run
 =======
 
-``.ci/run`` was not run on commit ef4359b itself; its parent 7be4c4d, which differs from it only in the
-integration notes, passed it. The
+``.ci/run`` was not run on commit ef4359b itself. It ran on a clean clone of commit 47f8199, which adds to ef4359b
+only this record and documents, with an empty HOME, and ended with exit status 0 after 10 minutes. The
 chip's flat timing of the block's netlist with a top was not run, and the hold margins above are those of the
 block timed alone (integration notes, section 11). No package was read by a tool other than the project's own
 checks within ``make signoff``.
