@@ -228,3 +228,4 @@ include flow/sdc.mk
 include eco/hold.mk
 include flow/handoff.mk
 include flow/classes.mk
+include eco/pause.mk

@@ -1,0 +1,206 @@
+# ============================================================================
+# pause.mk : descriptor pause, a functional ECO on both grades
+# ============================================================================
+
+# The released rtl/, tb/ and design.json stay as they are. The ECO's RTL and
+# bench are copies in PAUSE_SRC with the patches of eco/pause applied, and its
+# design.json names those copies.
+PAUSE_SRC     := build/pause/src
+PAUSE_PATCHES := $(sort $(wildcard eco/pause/*.patch))
+PAUSE_RTL      = $(addprefix $(PAUSE_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
+.PHONY: pause-src pause-synth
+
+# ----------------------------------------------------------------------------
+# Patched sources
+# ----------------------------------------------------------------------------
+$(PAUSE_SRC)/inputs.sha: $(wildcard rtl/*) $(wildcard tb/*) design.json $(PAUSE_PATCHES) eco/pause_design.py FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(PAUSE_SRC)/design.json: $(PAUSE_SRC)/inputs.sha
+	rm -rf $(PAUSE_SRC)/rtl $(PAUSE_SRC)/tb
+	cp -r rtl tb $(PAUSE_SRC)/
+	for patch in $(PAUSE_PATCHES); do patch -s -p1 -d $(PAUSE_SRC) < $$patch || exit 1; done
+	$(PYTHON) eco/pause_design.py --design design.json --src $(PAUSE_SRC) --out $@
+
+pause-src: $(PAUSE_SRC)/design.json
+
+# ----------------------------------------------------------------------------
+# Folders of each grade's ECO
+# ----------------------------------------------------------------------------
+# The 900 MHz grade's ECO starts from release 1.1's routed layout, the 1 GHz
+# grade's from release 1.2's. GRADE selects the grade, as for the releases.
+ifeq ($(GRADE),)
+PAUSE_BUILD    := build/pme_pause
+PAUSE_RELEASE  := build/pme_eco
+PAUSE_CHAINS   := build/pme/scan_stitch/chains.map
+PAUSE_CONFIG   := signoff/pme_pause.toml
+PAUSE_EXCEPT   := signoff/pme_pause.except.toml
+PAUSE_SIGNOFF  := build/signoff/pme-pause
+else
+PAUSE_BUILD    := build/pme_1g_pause
+PAUSE_RELEASE  := build/pme_1g
+PAUSE_CHAINS   := build/pme_1g/scan_stitch/chains.map
+PAUSE_CONFIG   := signoff/pme_1g_pause.toml
+PAUSE_EXCEPT   := signoff/pme_1g_pause.except.toml
+PAUSE_SIGNOFF  := build/signoff/pme-1g-pause
+endif
+PAUSE_NETLIST  := $(PAUSE_BUILD)/synth/pme.v
+PAUSE_THREADS  ?= 4
+
+.PHONY: pause-layout pause-views pause-except pause-except-check pause-except-fault pause-patch-fault \
+	pause-own-checks signoff-pause signoff-pause-900 signoff-pause-1g picture-pause pause-classes
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched RTL at the grade's constraints
+# ----------------------------------------------------------------------------
+# The netlist lands in the ECO's folder through the releases' synthesis rule,
+# in a sub-make that names the ECO's folder and RTL. Inside it this rule is
+# left out, since it names the same netlist.
+ifndef PAUSE_SUBMAKE
+$(PAUSE_NETLIST): $(PAUSE_SRC)/design.json FORCE
+	$(MAKE) --no-print-directory PAUSE_SUBMAKE=1 BUILD=$(PAUSE_BUILD) SYNTH_RTL="$(PAUSE_RTL)" synth
+endif
+
+pause-synth: $(PAUSE_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+PAUSE_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(foreach cell,fakeram_256x64 fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lef/$(cell).lef)
+
+patch_PAUSE_INPUTS := eco/pause_patch.py flow/netlist.py tests/cell_models.py $(PAUSE_RELEASE)/final/pme.v \
+                      $(PAUSE_NETLIST)
+edit_PAUSE_INPUTS  := eco/pause_edit.tcl eco/procs.tcl $(PAUSE_BUILD)/patch/patch.txt $(PAUSE_RELEASE)/final/pme.odb \
+                      $(PAUSE_RELEASE)/final/pme.spef $(CONSTRAINTS)
+route_PAUSE_INPUTS := eco/hold_route.tcl $(PAUSE_BUILD)/edit/pme.odb $(CONSTRAINTS)
+final_PAUSE_INPUTS := eco/hold_finish.tcl $(PAUSE_BUILD)/route/pme.odb
+
+# A stage reruns when the content of its inputs changes, as the flow's do
+$(PAUSE_BUILD)/%/pause_inputs.sha: $$($$*_PAUSE_INPUTS) $(COMMON) FORCE
+	@mkdir -p $(@D)
+	@{ echo '$(PNR) $(PNR_FLAGS) $(GRADE)'; sha256sum $(COMMON) $($*_PAUSE_INPUTS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+$(PAUSE_BUILD)/patch/patch.txt: $(PAUSE_BUILD)/patch/pause_inputs.sha
+	$(PYTHON) eco/pause_patch.py --release $(PAUSE_RELEASE)/final/pme.v --patched $(PAUSE_NETLIST) \
+		--lef $(PAUSE_LEFS) --liberty $(MODEL_LIBS) --threads $(PAUSE_THREADS) --out $(@D) \
+		> $(@D)/patch.log 2>&1 || { tail -5 $(@D)/patch.log; exit 1; }
+	@grep -h '^figure\|^pass' $(@D)/patch.log
+
+$(PAUSE_BUILD)/edit/pme.odb: $(PAUSE_BUILD)/edit/pause_inputs.sha
+	ECO_RELEASE=$(PAUSE_RELEASE) ECO_PATCH=$(PAUSE_BUILD)/patch/patch.txt ECO_BUILD=$(PAUSE_BUILD) \
+		$(PNR) $(PNR_FLAGS) eco/pause_edit.tcl > $(@D)/run.log 2>&1 || { tail -5 $(@D)/run.log; exit 1; }
+
+$(PAUSE_BUILD)/edit/changes.txt: $(PAUSE_BUILD)/edit/pme.odb ;
+
+$(PAUSE_BUILD)/route/pme.odb: $(PAUSE_BUILD)/route/pause_inputs.sha
+	ECO_BUILD=$(PAUSE_BUILD) $(PNR) $(PNR_FLAGS) eco/hold_route.tcl > $(@D)/run.log 2>&1 || { tail -5 $(@D)/run.log; exit 1; }
+
+$(PAUSE_BUILD)/final/pme.odb: $(PAUSE_BUILD)/final/pause_inputs.sha
+	ECO_BUILD=$(PAUSE_BUILD) $(PNR) $(PNR_FLAGS) eco/hold_finish.tcl > $(@D)/run.log 2>&1 || { tail -5 $(@D)/run.log; exit 1; }
+
+$(PAUSE_BUILD)/final/pme.def $(PAUSE_BUILD)/final/pme.v $(PAUSE_BUILD)/final/pme.spef: $(PAUSE_BUILD)/final/pme.odb ;
+
+$(PAUSE_BUILD)/final/pme.gds: $(PAUSE_BUILD)/final/pme.def flow/gds.py
+	$(KLAYOUT_PY) flow/gds.py --def $< --out $@ > $(PAUSE_BUILD)/final/gds.log 2>&1 || { tail -5 $(PAUSE_BUILD)/final/gds.log; exit 1; }
+
+# The released chains with the new flops where the edit stitched them
+$(PAUSE_BUILD)/scan_stitch/chains.map: $(PAUSE_CHAINS) $(PAUSE_BUILD)/edit/changes.txt eco/pause_chains.py
+	@mkdir -p $(@D)
+	$(PYTHON) eco/pause_chains.py --map $(PAUSE_CHAINS) --changes $(PAUSE_BUILD)/edit/changes.txt \
+		--chains 16 --tolerance 0.05 --out $@
+
+# Hand-off views, one session a corner
+$(PAUSE_BUILD)/views/pme_%.lib: $(PAUSE_BUILD)/final/pme.odb $(PAUSE_BUILD)/final/pme.spef $(PAUSE_BUILD)/final/pme.def \
+		flow/views.tcl flow/lef_obstructions.py $(COMMON) $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	CORNER=$* LAYOUT_DIR=$(PAUSE_BUILD) $(PNR) $(PNR_FLAGS) flow/views.tcl > $(@D)/views_$*.log 2>&1 \
+		|| { tail -5 $(@D)/views_$*.log; exit 1; }
+
+$(PAUSE_BUILD)/views/pme.lef: $(PAUSE_BUILD)/views/pme_slow.lib ;
+
+pause-views: $(PAUSE_BUILD)/views/pme.lef $(foreach corner,$(VIEW_CORNERS),$(PAUSE_BUILD)/views/pme_$(corner).lib)
+
+pause-layout: $(PAUSE_BUILD)/final/pme.gds $(PAUSE_BUILD)/scan_stitch/chains.map pause-views
+
+# ----------------------------------------------------------------------------
+# Timing by path class, before and after
+# ----------------------------------------------------------------------------
+pause-classes: pause-layout
+	$(MAKE) --no-print-directory classes CLASS_LAYOUT=$(PAUSE_RELEASE) CLASS_DIR=$(PAUSE_BUILD)/classes_before
+	$(MAKE) --no-print-directory classes CLASS_LAYOUT=$(PAUSE_BUILD) CLASS_DIR=$(PAUSE_BUILD)/classes
+
+# ----------------------------------------------------------------------------
+# Cells that the frozen check excepts
+# ----------------------------------------------------------------------------
+# The sign-off configuration includes the list, so it is committed. It names
+# the cells that the patch removed and the new flops, the clock tree's only new
+# sinks; the check fails when the edit's change list and the committed file
+# differ.
+$(PAUSE_BUILD)/edit/except.toml: $(PAUSE_BUILD)/edit/changes.txt $(PAUSE_BUILD)/patch/patch.txt eco/pause.mk
+	@{ echo '# ============================================================================'; \
+	  echo '# $(notdir $(PAUSE_EXCEPT)) : cells that the pause ECO removes, and its new flops'; \
+	  echo '# ============================================================================'; \
+	  echo; \
+	  echo "# Generated by make$(if $(GRADE), GRADE=$(GRADE)) pause-except from the ECO's change list; not edited by hand"; \
+	  echo '[frozen]'; \
+	  echo 'except = ['; \
+	  awk '$$1 == "removed" { printf "  \"%s\",\n", $$2 }' $(PAUSE_BUILD)/edit/changes.txt; \
+	  awk '$$1 == "flop" { gsub(/[{}]/, "", $$2); printf "  \"%s\",\n", $$2 }' $(PAUSE_BUILD)/patch/patch.txt; \
+	  echo ']'; } > $@
+	@grep -q '^  "' $@ || { echo "FAIL $@: no cell in $(PAUSE_BUILD)/edit/changes.txt"; exit 1; }
+
+pause-except: $(PAUSE_BUILD)/edit/except.toml
+	cp $< $(PAUSE_EXCEPT)
+
+pause_except_compare = cmp -s $(1) $(2) || { echo "FAIL pause-except-check: $(1) differs from the ECO's change list \
+	in $(2) (make$(if $(GRADE), GRADE=$(GRADE)) pause-except writes it)"; exit 1; }
+
+pause-except-check: $(PAUSE_BUILD)/edit/except.toml
+	@$(call pause_except_compare,$(PAUSE_EXCEPT),$<)
+	@echo "pass pause-except-check: $(PAUSE_EXCEPT) names the $$(grep -c '^  "' $<) removed cells and new flops"
+
+# The fault cases drop one name from a copy of the list, and add one that the
+# edit did not touch
+pause-except-fault: $(PAUSE_BUILD)/edit/except.toml
+	@mkdir -p $(PAUSE_BUILD)/except_fault
+	@sed '0,/^  "/{/^  "/d}' $(PAUSE_EXCEPT) > $(PAUSE_BUILD)/except_fault/dropped.toml
+	@sed 's/^except = \[$$/except = [\n  "clk_rst.core_sync.first$$_DFF_P_",/' $(PAUSE_EXCEPT) > $(PAUSE_BUILD)/except_fault/added.toml
+	@for case in dropped added; do \
+	  if ( $(call pause_except_compare,$(PAUSE_BUILD)/except_fault/$$case.toml,$<) ) > $(PAUSE_BUILD)/except_fault/$$case.log 2>&1; then \
+	    echo "FAIL $@: the check passed a list with a name $$case"; exit 1; fi; \
+	  grep -q '^FAIL pause-except-check' $(PAUSE_BUILD)/except_fault/$$case.log || { echo "FAIL $@: no finding"; exit 1; }; \
+	done
+	@echo "pass $@: the check failed on a list with one name dropped and on one with a name added, as it must"
+
+# The patch must fail when a release register is missing from the patched
+# netlist: a copy of it without one register's cell
+pause-patch-fault: $(PAUSE_BUILD)/patch/patch.txt
+	@mkdir -p $(PAUSE_BUILD)/patch_fault
+	@awk '/seq.popped/ && /DFFHQN/ { skip = 1 } skip && /;/ { skip = 0; next } !skip' $(PAUSE_NETLIST) \
+		> $(PAUSE_BUILD)/patch_fault/pme.v
+	@if cmp -s $(PAUSE_NETLIST) $(PAUSE_BUILD)/patch_fault/pme.v; then echo "FAIL $@: no register taken out"; exit 1; fi
+	@if $(PYTHON) eco/pause_patch.py --release $(PAUSE_RELEASE)/final/pme.v --patched $(PAUSE_BUILD)/patch_fault/pme.v \
+		--lef $(PAUSE_LEFS) --liberty $(MODEL_LIBS) --threads $(PAUSE_THREADS) --out $(PAUSE_BUILD)/patch_fault \
+		> $(PAUSE_BUILD)/patch_fault/patch.log 2>&1; then echo "FAIL $@: the patch took a netlist without seq.popped"; exit 1; fi
+	@grep -q '^FAIL pause patch: .* registers of the release are not in the patched netlist' $(PAUSE_BUILD)/patch_fault/patch.log \
+		|| { tail -3 $(PAUSE_BUILD)/patch_fault/patch.log; exit 1; }
+	@echo "pass $@: the patch refused a patched netlist without a release register, as it must"
+
+# The proof of the patched release must fail when one changed register keeps
+# its old next state
+pause-proof-fault: $(PAUSE_BUILD)/patch/patch.txt
+	@mkdir -p $(PAUSE_BUILD)/proof_fault
+	@if $(PYTHON) eco/pause_patch.py --release $(PAUSE_RELEASE)/final/pme.v --patched $(PAUSE_NETLIST) --plant lost_rewire \
+		--lef $(PAUSE_LEFS) --liberty $(MODEL_LIBS) --threads $(PAUSE_THREADS) --out $(PAUSE_BUILD)/proof_fault \
+		> $(PAUSE_BUILD)/proof_fault/patch.log 2>&1; then echo "FAIL $@: the proof passed a patch without one rewire"; exit 1; fi
+	@grep -q '^FAIL pause patch: 1 registers of the patched release differ' $(PAUSE_BUILD)/proof_fault/patch.log \
+		|| { tail -3 $(PAUSE_BUILD)/proof_fault/patch.log; exit 1; }
+	@echo "pass $@: the proof failed on a patch that leaves one changed register as it was, as it must"
