@@ -38,13 +38,13 @@ The modes are set by static test pins, as listed below.
 
 .. table:: Modes
 
-   =======  =============  ==========  =============  ===========================================
+   =======  =============  ===========  =============  ===========================================
    Mode     ``test_mode``  ``scan_en``  ``bist_mode``  Function
-   =======  =============  ==========  =============  ===========================================
-   func     0              0           0              normal operation
-   shift    1              1           0              scan shift; the AXI clock gate passes every edge
-   bist     0              0           1              memory test at 900 MHz; functional ports closed
-   =======  =============  ==========  =============  ===========================================
+   =======  =============  ===========  =============  ===========================================
+   func     0              0            0              normal operation
+   shift    1              1            0              scan shift; the AXI clock gate passes every edge
+   bist     0              0            1              memory test at 900 MHz; functional ports closed
+   =======  =============  ===========  =============  ===========================================
 
 2 Ports
 =======
@@ -92,11 +92,11 @@ that the partner leaves, relative to ``core_clk`` (AXI4-Lite ports relative to `
    ``tiera_rdata_tag``             in     8      south   445 ps   tag of the read
    ``tiera_wdone_valid``           in     1      south   445 ps   write completed, taken in every cycle
    ``tiera_wdone_tag``             in     8      south   445 ps   tag of the write
-   ``tierb_*``                     as tier A, north edge, 610 ps budget
+   ``tierb_*``                     both   as A   north   610 ps   tier B port, as tier A
    ``desc_valid``                  in     1      east    445 ps   descriptor offered
    ``desc_ready``                  out    1      east    445 ps   descriptor taken
    ``desc_data``                   in     128    east    445 ps   descriptor (section 4)
-   ``s_axi_*``                     AXI4-Lite slave, 12-bit address, 32-bit data, no PROT, east, 1,110 ps on ``axi_clk``
+   ``s_axi_*``                     both   32     east    1110 ps  AXI4-Lite slave on ``axi_clk``, 12-bit address, no PROT
    ``test_mode``                   in     1      east    445 ps   test mode, static
    ``scan_en``                     in     1      east    445 ps   scan shift enable, static in func and bist
    ``scan_in``                     in     16     east    445 ps   scan chain inputs
@@ -161,6 +161,88 @@ during the abort that follows a core reset, and in bist mode. The queue is one s
 never share a cycle. The push wins and the pop waits a cycle. Source and destination tier may be equal. The driver
 never has two descriptors in flight with the same source page, nor one whose destination page is the source page of
 another in flight. The PME does not check this.
+
+A descriptor leaves the queue (a pop) when a slot is free and takes that slot. ``DESC_COUNT`` counts it out at the
+core clock edge of the pop. With ``LEAD`` not reached and the MMU request stage empty, the invalidate request of a
+descriptor that leaves at edge *P* is offered on ``mmu_req`` from edge *P* + 4.
+
+4.1 Pause
+---------
+
+From release 1.3, ``CONFIG.PAUSE`` stops descriptors from leaving the queue, so that the pages in the slots can
+finish before a core reset. While the pause is in effect, ``desc_ready`` behaves as before and descriptors are taken
+while the queue has room. The pages already in slots go on through block, invalidate, drain, copy, rewrite, release,
+replay and end as before, and ``LEAD`` keeps its meaning.
+
+The bounds below count ``core_clk`` edges, with edge 0 the edge at which ``s_axi_bvalid`` rises for the write.
+
+.. table:: Pause bounds
+
+   ======================  ==============================================================================
+   Write                   Bound
+   ======================  ==============================================================================
+   ``PAUSE`` set to 1      a descriptor can still leave at edge 1; none leaves at edge 2 or later
+   ``PAUSE`` cleared to 0  none leaves before edge 2; at edge 2 the head leaves if a slot is free
+   ======================  ==============================================================================
+
+A descriptor that leaves at edge 1 after the write that sets ``PAUSE`` is handled like any other, and ``QUIET``
+reads 0 until its page has ended. The head descriptor is read from the queue's macros while the pause is in effect,
+so it is ready to leave at edge 2 after the clearing write.
+
+``STATUS.QUIET`` is 1 while the pause is in effect and the PME owes nothing for any page: no slot in use, no held
+header, no request waiting in the MMU request stage or on ``mmu_req``, and no header waiting on ``mmu_replay``. With
+no slot in use, no tier command, read reply or write completion is outstanding for a command issued since the last
+core reset. ``QUIET`` is a register. It rises at most 2 edges after the last of these conditions is met (after the
+MMU takes the last release request, or the last replayed header with ``mmu_replay_last``), and it falls at edge 2
+after the write that clears ``PAUSE``, which is the first edge at which a descriptor can leave. Accesses still arrive
+while the PME is quiet. All of them miss, since no tag is active, so ``QUIET`` stays 1 until ``PAUSE`` is cleared.
+Replies still due from before the last core reset are not covered by ``QUIET``, and the partners' rule of section 8.3
+still holds: no reply may be outstanding from two resets back.
+
+``STATUS.ACC_IDLE`` is 1 while no access is inside the PME between ``acc_in`` and ``acc_out``: the fence pipeline
+and the miss queue are empty. It is 0 from the edge at which an access is taken on ``acc_in`` and 1 from the edge at
+which the last access inside leaves on ``acc_out`` or enters the held queue. Held headers are counted by
+``HELD_COUNT`` and by ``QUIET``. ``ACC_IDLE`` does not depend on the pause. While accesses flow it can read 1 between
+them, so it shows that nothing is left inside only after the partition's translated traffic has stopped. Every access
+taken before then leaves on ``acc_out``, which needs ``acc_out_ready``.
+
+.. table:: QUIET and ACC_IDLE around a core reset
+
+   ===============================================  =======================================  ==========================
+   Interval                                         ``QUIET``                                ``ACC_IDLE``
+   ===============================================  =======================================  ==========================
+   core reset (logic in reset)                      0                                        1
+   abort, until the abort acknowledgement is taken  0                                        1
+   after the abort, ``PAUSE`` at 1                  1 within 2 edges of the acknowledgement  1 until an access is taken
+   after the abort, ``PAUSE`` at 0                  0                                        1 until an access is taken
+   ===============================================  =======================================  ==========================
+
+``PAUSE`` is a register of the AXI domain, like ``LEAD``. An AXI reset alone clears it, so queued descriptors resume
+at most 2 edges after the AXI domain's logic is reset (section 8.1). A core reset alone keeps it, so descriptors taken
+after the abort stay queued until it is cleared.
+
+The pause holds the pop in every mode. In bist mode no descriptor leaves the queue and no head is read from its
+macros, with or without the pause. ``bist_mode`` is a static pin whose change is not timed: a descriptor can still
+leave at the first core clock edge at which ``bist_mode`` is 1, and none leaves at a later edge while it stays 1.
+
+4.2 Driver sequence for a core reset
+------------------------------------
+
+A core reset discards every descriptor, slot, held header, access inside and copy in progress (section 8.2). From
+release 1.3 the driver resets the core domain in this order:
+
+1. Write ``CONFIG.PAUSE`` = 1.
+2. Poll ``STATUS`` until ``QUIET`` = 1.
+3. Stop the partition's translated traffic and the descriptor source.
+4. Poll ``STATUS`` until ``ACC_IDLE`` = 1, with ``acc_out_ready`` given so that the accesses inside can leave.
+5. Read ``DESC_COUNT``.
+6. Reset the core domain.
+7. Submit again the descriptors that ``DESC_COUNT`` showed queued, the last ones pushed, in their order.
+
+The traffic must not stop before ``QUIET``, because a page ends only after the MMU's second invalidate
+acknowledgement, which follows the last access translated through the old entry. The descriptor source stops before
+``DESC_COUNT`` is read, because a descriptor pushed after the read would be discarded by the reset without being
+submitted again. An AXI reset during the sequence clears ``PAUSE``, so the sequence starts again from step 1.
 
 5 Life of a page
 ================
@@ -368,9 +450,11 @@ write. A read taken in a later cycle than a write returns the written value.
    Offset   Name            Access  Fields
    =======  ==============  ======  ====================================================================
    0x000    ``ID``          RO      0x504D4501
-   0x004    ``CONFIG``      RW      [5:0] ``LEAD``, reset 4. 0 acts as 1, values above SLOTS act as SLOTS
+   0x004    ``CONFIG``      RW      [5:0] ``LEAD``, reset 4. 0 acts as 1, values above SLOTS act as SLOTS.
+                                    [8] ``PAUSE``, reset 0, from release 1.3 (section 4.1)
    0x008    ``STATUS``      RO      [0] busy (a descriptor queued or a slot in use), [1] ``bist_done``,
-                                    [2] ``bist_fail``, [15:8] free slots
+                                    [2] ``bist_fail``, [15:8] free slots. From release 1.3 (section 4.1):
+                                    [3] ``QUIET``, [4] ``ACC_IDLE``
    0x00C    ``PAGES_DONE``  RO      pages ended since the core reset, wrapping
    0x010    ``DESC_COUNT``  RO      [8:0] descriptors in the queue
    0x014    ``HELD_COUNT``  RO      [8:0] held entries in use
@@ -380,8 +464,9 @@ write. A read taken in a later cycle than a write returns the written value.
    0x020    ``SCRATCH``     RW      32 bits, reset 0
    =======  ==============  ======  ====================================================================
 
-Fields not listed read 0. The core-domain registers (``STATUS`` bits 0 and 15:8, ``PAGES_DONE``, ``DESC_COUNT``,
-``HELD_COUNT`` and ``STALE``) read their reset values during a core reset.
+Fields not listed read 0. The core-domain registers (``STATUS`` bits 0, 3, 4 and 15:8, ``PAGES_DONE``,
+``DESC_COUNT``, ``HELD_COUNT`` and ``STALE``) read their reset values during a core reset: ``QUIET`` reads 0 and
+``ACC_IDLE`` reads 1.
 
 10 Memory BIST
 ==============
@@ -394,6 +479,9 @@ failed, and ``BIST_FAIL`` has a bit for each macro. ``bist_done`` and ``bist_fai
 returns to 0, and the fail bits hold until the next run starts. After a run the macros hold test patterns, so the
 core domain needs a reset before functional use.
 
+From release 1.3, no descriptor leaves the queue and no head is read from the descriptor macros in bist mode
+(section 4.1). Descriptors queued when ``bist_mode`` rises stay queued until the core reset that follows the run.
+
 11 Requests that meet
 =====================
 
@@ -401,20 +489,26 @@ The outcome of each case in which requests can meet on one address or resource i
 
 .. table:: Collisions and their outcome
 
-   ==================================================  =============================================================
-   Case                                                Outcome
-   ==================================================  =============================================================
-   Access compared in the cycle its tag becomes active  misses (section 3.1); the drain of section 5.4 covers it
-   Access compared in the cycle its tag clears          hits, and is replayed before the end mark (section 5.8)
-   Hit while 8 or fewer held entries are free           taken and held; ``acc_in_ready`` is already low for the next
-   Descriptor push and pop in one cycle                 the push is taken, the pop waits one cycle
-   Release while an older list replays                  the new page's first header goes next (section 5.7)
-   Two releases in one cycle                            not possible: one acknowledgement is taken per cycle
-   Stale, duplicate or idle-slot acknowledgement        dropped and counted in ``STALE``
-   Tier reply with the old epoch                        taken, dropped and counted in ``STALE``
-   Both tiers' read data in one cycle                   one is taken, the other waits on its ready; order is free
-   Read and write on one tier channel                   alternate
-   AXI read and write of one register in one cycle      the read returns the value before the write
-   Transfer on the edge at which a reset asserts        completes, and is discarded by the reset (section 8.1)
-   First access and descriptor after a reset ends       taken and handled like any other (section 8.2)
-   ==================================================  =============================================================
+   ====================================================  =============================================================
+   Case                                                  Outcome
+   ====================================================  =============================================================
+   Access compared in the cycle its tag becomes active    misses (section 3.1); the drain of section 5.4 covers it
+   Access compared in the cycle its tag clears            hits, and is replayed before the end mark (section 5.8)
+   Hit while 8 or fewer held entries are free             taken and held; ``acc_in_ready`` is already low for the next
+   Descriptor push and pop in one cycle                   the push is taken, the pop waits one cycle
+   Release while an older list replays                    the new page's first header goes next (section 5.7)
+   Two releases in one cycle                              not possible: one acknowledgement is taken per cycle
+   Stale, duplicate or idle-slot acknowledgement          dropped and counted in ``STALE``
+   Tier reply with the old epoch                          taken, dropped and counted in ``STALE``
+   Both tiers' read data in one cycle                     one is taken, the other waits on its ready; order is free
+   Read and write on one tier channel                     alternate
+   AXI read and write of one register in one cycle        the read returns the value before the write
+   Transfer on the edge at which a reset asserts          completes, and is discarded by the reset (section 8.1)
+   First access and descriptor after a reset ends         taken and handled like any other (section 8.2)
+   ``PAUSE`` set in the cycle of a push                   the push is taken and the descriptor stays queued
+   ``PAUSE`` set in the cycle of a pop                    the pop goes ahead and its page runs to its end (section 4.1)
+   ``PAUSE`` set in the cycle of a page's release         the page ends as usual, and ``QUIET`` can rise after it
+   ``PAUSE`` written at the edge an AXI reset asserts     the write is discarded and ``PAUSE`` reads 0
+   Core reset asserted with ``PAUSE`` at 1                ``PAUSE`` stays 1; descriptors taken after the abort wait
+   ``bist_mode`` rises with descriptors queued            they stay queued; none leaves after the first edge (section 4.1)
+   ====================================================  =============================================================
