@@ -176,15 +176,18 @@ signoff-layout: final views $(PROJECT_CHECKS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 
 # The 900 MHz grade: release 1.0, then the hold-cell ECO on its routed layout
-# (eco/hold.mk), which is release 1.1
+# (eco/hold.mk), which is release 1.1, then the pause ECO on that (eco/pause.mk)
 signoff-900: signoff-layout
 	$(MAKE) --no-print-directory signoff-eco
+	$(MAKE) --no-print-directory signoff-pause-900
 
 # The 1 GHz grade, in its own folders, on fewer sign-off cores so that both
-# grades fit the machine's 15 side by side (layout 4 threads, sign-off 8 and 6)
+# grades fit the machine's 15 side by side (layout 4 threads, sign-off 8 and 6);
+# release 1.2, then the pause ECO on its routed layout
 SIGNOFF_CORES_1G ?= 6
 signoff-1g:
 	$(MAKE) --no-print-directory GRADE=1g signoff-layout SIGNOFF_CORES=$(SIGNOFF_CORES_1G)
+	$(MAKE) --no-print-directory signoff-pause-1g
 
 # Both grades. Release 1.0's routed layout comes first, since the 1 GHz
 # grade's frozen check starts from it; then the grades run side by side, the

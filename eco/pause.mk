@@ -32,21 +32,9 @@ pause-src: $(PAUSE_SRC)/design.json
 # ----------------------------------------------------------------------------
 # The 900 MHz grade's ECO starts from release 1.1's routed layout, the 1 GHz
 # grade's from release 1.2's. GRADE selects the grade, as for the releases.
-ifeq ($(GRADE),)
-PAUSE_BUILD    := build/pme_pause
-PAUSE_RELEASE  := build/pme_eco
-PAUSE_CHAINS   := build/pme/scan_stitch/chains.map
-PAUSE_CONFIG   := signoff/pme_pause.toml
-PAUSE_EXCEPT   := signoff/pme_pause.except.toml
-PAUSE_SIGNOFF  := build/signoff/pme-pause
-else
-PAUSE_BUILD    := build/pme_1g_pause
-PAUSE_RELEASE  := build/pme_1g
-PAUSE_CHAINS   := build/pme_1g/scan_stitch/chains.map
-PAUSE_CONFIG   := signoff/pme_1g_pause.toml
-PAUSE_EXCEPT   := signoff/pme_1g_pause.except.toml
-PAUSE_SIGNOFF  := build/signoff/pme-1g-pause
-endif
+# The folders and files of each grade's ECO are named in flow/grade.mk
+PAUSE_RELEASE  := $(GRADE_RELEASED)
+PAUSE_CHAINS   := $(BUILD)/scan_stitch/chains.map
 PAUSE_NETLIST  := $(PAUSE_BUILD)/synth/pme.v
 PAUSE_THREADS  ?= 4
 
@@ -204,3 +192,75 @@ pause-proof-fault: $(PAUSE_BUILD)/patch/patch.txt
 	@grep -q '^FAIL pause patch: 1 registers of the patched release differ' $(PAUSE_BUILD)/proof_fault/patch.log \
 		|| { tail -3 $(PAUSE_BUILD)/proof_fault/patch.log; exit 1; }
 	@echo "pass $@: the proof failed on a patch that leaves one changed register as it was, as it must"
+
+# ----------------------------------------------------------------------------
+# Pictures of the edits over the core, one for each grade
+# ----------------------------------------------------------------------------
+# Core margins as flow/settings.tcl sets them
+PAUSE_PICTURE := runs/$(if $(GRADE),pme_1g_pause_edits.png,pme_pause_edits.png)
+
+picture-pause: $(PAUSE_PICTURE)
+
+$(PAUSE_PICTURE): $(PAUSE_RELEASE)/final/pme.def $(PAUSE_BUILD)/final/pme.def eco/pause_picture.py eco/hold_picture.py
+	$(PYTHON) eco/pause_picture.py --release-def $(PAUSE_RELEASE)/final/pme.def --eco-def $(PAUSE_BUILD)/final/pme.def \
+		--macro-lef $(ECO_MACRO_LEFS) --margin 1.296 1.080 --out $@
+
+# ----------------------------------------------------------------------------
+# Own checks of the ECO's layout, and its sign-off
+# ----------------------------------------------------------------------------
+# The checks take the layout as it stands, through the same targets as the
+# releases', with the ECO's chain map and the patched RTL
+PAUSE_CHECKS_DIR := $(PAUSE_BUILD)/own-checks
+
+pause-own-checks: pause-layout pause-except-check pause-except-fault pause-patch-fault pause-proof-fault \
+		pause-bench pause-bench-released
+	$(MAKE) --no-print-directory own-checks own-checks-faults FINAL_DIR=$(PAUSE_BUILD)/final CHECKS_DIR=$(PAUSE_CHECKS_DIR) \
+		CHAIN_MAP=$(PAUSE_BUILD)/scan_stitch/chains.map SYNTH_RTL="$(PAUSE_RTL)"
+	$(MAKE) --no-print-directory check-lef check-lef-fault LEF_LAYOUT=$(PAUSE_BUILD)
+	$(MAKE) --no-print-directory sdc-check sdc-check-fault BUILD=$(PAUSE_BUILD) SDC_SIGNOFF=$(PAUSE_SIGNOFF)
+
+PAUSE_SIGNOFF_CORES ?= 6
+
+signoff-pause: pause-own-checks
+	$(SIGNOFF) run $(PAUSE_CONFIG) -j $(PAUSE_SIGNOFF_CORES)
+
+signoff-pause-900:
+	$(MAKE) --no-print-directory signoff-pause
+
+signoff-pause-1g:
+	$(MAKE) --no-print-directory GRADE=1g signoff-pause
+
+# ----------------------------------------------------------------------------
+# The pause's own bench runs, four-state, on the patched and released RTL
+# ----------------------------------------------------------------------------
+# The sign-off reads the twelve released runs of design.json; the six runs of
+# the pause also run here on their own. The bist-mode run is first run on the
+# released RTL, where its failure is the reason for the change.
+PAUSE_RUNS      := pause quiet reset_sequence bist_queued core_reset_replies axi_reset_pause
+PAUSE_BENCH_DIR := build/pause/bench
+PAUSE_TB        = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PAUSE_SRC)/design.json"))["bench"]["files"]))')
+
+.PHONY: pause-bench pause-bench-released $(addprefix pause-bench-,$(PAUSE_RUNS))
+
+# The simulator's runs share its work folder, so they go one at a time
+.NOTPARALLEL: pause-bench pause-bench-released $(addprefix pause-bench-,$(PAUSE_RUNS))
+
+$(PAUSE_BENCH_DIR)/patched/files.f $(PAUSE_BENCH_DIR)/released/files.f: $(PAUSE_SRC)/design.json tests/cell_models.py
+	@mkdir -p $(@D)
+	$(call run_check,$(@D)/cells.v.log,$(call RTL_CELLS,$(@D)/cells.v),^pass cell models)
+	@$(call sim_files,$@,$(@D)/cells.v $(PAUSE_TB) $(PAUSE_SRC)/tb/fakeregfile_128x64.sv $(PAUSE_SRC)/tb/fakeram_256x64.sv \
+	  $(if $(findstring released,$@),$(SYNTH_RTL),$(PAUSE_RTL)))
+
+$(addprefix pause-bench-,$(PAUSE_RUNS)): pause-bench-%: $(PAUSE_BENCH_DIR)/patched/files.f
+	@rm -f $(PAUSE_BENCH_DIR)/patched/$*.log
+	@$(call sim_run,$<,pme_tb,$(PAUSE_BENCH_DIR)/patched/$*.log,+test=$*) \
+	  || { grep -h 'ERROR\|FAIL\|rror' $(PAUSE_BENCH_DIR)/patched/$*.log | head -10; echo "FAIL $@: see $(PAUSE_BENCH_DIR)/patched/$*.log"; exit 1; }
+	@grep -q '^BENCH PASS' $(PAUSE_BENCH_DIR)/patched/$*.log || { echo "FAIL $@: no BENCH PASS"; exit 1; }
+	@echo "pass $@: BENCH PASS on the patched RTL"
+
+pause-bench: $(addprefix pause-bench-,$(PAUSE_RUNS))
+
+pause-bench-released: $(PAUSE_BENCH_DIR)/released/files.f | pause-bench
+	$(call expect_failure,$(PAUSE_BENCH_DIR)/released/bist_queued.log,\
+	  $(call sim_run,$<,pme_tb,$(PAUSE_BENCH_DIR)/released/bist_queued.log,+test=bist_queued),\
+	  a descriptor left the queue in bist mode)

@@ -4,23 +4,47 @@
 # GRADE is empty for the 900 MHz grade (releases 1.0 and 1.1) and 1g for the
 # 1 GHz grade. The grade's layout scripts read PME_GRADE (flow/settings.tcl).
 
-GRADE ?=
+GRADE   ?=
+RELEASE ?= 1.3
 
 ifeq ($(GRADE),)
 BUILD           := build/pme
 CONSTRAINTS_DIR := constraints
 GRADE_CONFIG    := signoff/pme.toml
 GRADE_CHECKS    := build/own-checks
+GRADE_RELEASED  := build/pme_eco
+HANDOFF_GRADE   := 900 MHz
+PAUSE_BUILD     := build/pme_pause
+PAUSE_CONFIG    := signoff/pme_pause.toml
+PAUSE_EXCEPT    := signoff/pme_pause.except.toml
+PAUSE_SIGNOFF   := build/signoff/pme-pause
 else ifeq ($(GRADE),1g)
 BUILD           := build/pme_1g
 CONSTRAINTS_DIR := constraints/1g
 GRADE_CONFIG    := signoff/pme_1g.toml
 GRADE_CHECKS    := $(BUILD)/own-checks
 SDC_SIGNOFF     := build/signoff/pme-1g
-HANDOFF_LAYOUT  := $(BUILD)
-HANDOFF_RELEASE := 1.2
+GRADE_RELEASED  := $(BUILD)
 HANDOFF_GRADE   := 1 GHz
+PAUSE_BUILD     := build/pme_1g_pause
+PAUSE_CONFIG    := signoff/pme_1g_pause.toml
+PAUSE_EXCEPT    := signoff/pme_1g_pause.except.toml
+PAUSE_SIGNOFF   := build/signoff/pme-1g-pause
 export PME_GRADE := 1g
 else
 $(error GRADE is '$(GRADE)': the grades are '' (900 MHz) and 1g)
 endif
+
+# The hand-off takes release 1.3's layout of the grade, the pause ECO's, unless
+# RELEASE=1.2 names the layout released before it (release 1.1's for the 900
+# MHz grade, which release 1.2 holds unchanged)
+ifeq ($(RELEASE),1.3)
+HANDOFF_LAYOUT    := $(PAUSE_BUILD)
+HANDOFF_CHAIN_MAP := $(PAUSE_BUILD)/scan_stitch/chains.map
+else ifeq ($(RELEASE),1.2)
+HANDOFF_LAYOUT    := $(GRADE_RELEASED)
+HANDOFF_CHAIN_MAP := $(BUILD)/scan_stitch/chains.map
+else
+$(error RELEASE is '$(RELEASE)': the packages are those of releases 1.3 and 1.2)
+endif
+HANDOFF_RELEASE := $(RELEASE)

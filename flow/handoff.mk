@@ -7,13 +7,9 @@ ifeq ($(VIEW_CORNERS),)
 $(error flow/handoff.mk needs VIEW_CORNERS from the Makefile)
 endif
 
-# The 900 MHz package of release 1.2 is built from the ECO's layout, which is
-# release 1.1's unchanged. Release 1.0's is built with HANDOFF_LAYOUT=build/pme
-# HANDOFF_RELEASE=1.0. The 1 GHz grade's package (make GRADE=1g handoff) takes
-# its own layout, folder, grade and release from flow/grade.mk.
-HANDOFF_LAYOUT    ?= $(ECO_BUILD)
-HANDOFF_RELEASE   ?= 1.2
-HANDOFF_GRADE     ?= 900 MHz
+# flow/grade.mk names the grade's layout, release and chain map: release 1.3's
+# by default, release 1.2's with RELEASE=1.2. The 1 GHz grade's package is
+# made with GRADE=1g.
 HANDOFF           := $(HANDOFF_LAYOUT)/handoff
 HANDOFF_VIEWS     := $(HANDOFF_LAYOUT)/views
 HANDOFF_LEF       := $(FLOW_HOME)/platforms/asap7/lef
@@ -64,9 +60,9 @@ $(HANDOFF)/pme_%.sdc: handoff-sdc
 # ----------------------------------------------------------------------------
 # Scan chain order and BIST map, from the routed netlist
 # ----------------------------------------------------------------------------
-$(HANDOFF)/scan_chains.txt: $(HANDOFF_LAYOUT)/final/pme.v $(BUILD)/scan_stitch/chains.map flow/chain_order.py flow/netlist.py
+$(HANDOFF)/scan_chains.txt: $(HANDOFF_LAYOUT)/final/pme.v $(HANDOFF_CHAIN_MAP) flow/chain_order.py flow/netlist.py
 	@mkdir -p $(@D)
-	$(PYTHON) flow/chain_order.py --netlist $< --lef $(HANDOFF_LEFS) --stitch-map $(BUILD)/scan_stitch/chains.map \
+	$(PYTHON) flow/chain_order.py --netlist $< --lef $(HANDOFF_LEFS) --stitch-map $(HANDOFF_CHAIN_MAP) \
 		--chains $(HANDOFF_CHAINS) --tolerance $(HANDOFF_TOLERANCE) --out $@
 
 $(HANDOFF)/bist_map.csv: $(HANDOFF_LAYOUT)/final/pme.v $(HANDOFF_LAYOUT)/final/pme.def flow/bist_map.py flow/netlist.py
