@@ -114,5 +114,9 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
 
-layout.write(args.out)
+# No time of writing in the library and structure records, so that a rebuild
+# gives the same bytes
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(args.out, options)
 print(f"wrote {args.out}: {len(used)} masters, {len(vias)} via cells")
