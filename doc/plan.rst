@@ -555,3 +555,84 @@ since no mode times it at the core clock. The SLVT share came out at 3.4% of the
 list and repair steps, far under the 25% allowed. A clock schedule that hangs the macros one tree level higher
 saved 683 of 3,810 hold cells but cost 18.5 ps of setup and put the macros 49 ps ahead of the registers, and was
 not taken.
+
+18 Release 1.3: the descriptor pause
+====================================
+
+Release 1.3 adds ``CONFIG.PAUSE``, ``STATUS.QUIET`` and ``STATUS.ACC_IDLE`` (interface specification, sections 4.1
+and 4.2) to both grades as a functional ECO on their signed-off layouts: release 1.1's routed layout for the 900 MHz
+grade and release 1.2's for the 1 GHz grade. The released ``rtl/``, ``tb/`` and ``design.json`` stay as they are, so
+releases 1.0 to 1.2 rebuild unchanged. The RTL and bench changes are patches in ``eco/pause/`` that make applies to
+copies in ``build/pause/src/``. The sign-off names are ``pme-pause`` and ``pme-1g-pause``.
+
+18.1 Logic
+----------
+
+``PAUSE`` is a register of the AXI domain. It is taken into the core domain by the sequencer's free-slot register,
+which already gates every pop, so the pop logic and the descriptor macros' read are unchanged and the pause bound
+includes that register's cycle. ``bist_mode`` clears the same register, and it also holds the head refill of the
+descriptor queue. ``QUIET`` and ``ACC_IDLE`` are new registers, each computed from registered state: the slot
+phases, the request stage of the invalidation unit, the replay stages and count of the held queue, and the fence's
+occupancy. The patch changes 14 registers (the free-slot register, the descriptor queue's read pointer and read
+flag, and three bits of the AXI read data) and adds 4 (``PAUSE``, the core-domain copy of it, ``QUIET`` and
+``ACC_IDLE``).
+
+18.2 Patch
+----------
+
+No tool computes a functional patch, so ``eco/pause_patch.py`` derives it from the patched RTL's synthesis at the
+grade's constraints. Both netlists are simulated on random patterns, and every register's next state, macro input
+and output is compared. Where the patched netlist's cone holds logic that the release lacks, the SMT solver decides.
+For each changed or new register, the patched netlist's cone is copied into the release, with every net that the
+release already carries reused once the solver has proved it equal. Gates left without a load are removed. The
+patched release is then proved against the patched netlist, register by register, before the layout is touched.
+
+.. table:: Patch from each grade's synthesis
+
+   ============================  ========  ========
+   Figure                        900 MHz   1 GHz
+   ============================  ========  ========
+   Registers changed             14        14
+   Registers added               4         4
+   Gates copied                  83        84
+   Release nets reused (proved)  128       128
+   Release gates removed         42        41
+   Nets made                     87        88
+   Nets on the new cells' pins   214       214
+   ============================  ========  ========
+
+18.3 Targets of the ECO
+-----------------------
+
+The ECO's own targets follow from the patch above. Cells added are the patch's gates and flops (87 and 88), with
+half as many again for the buffers and sizes that timing repair may add on the new nets: at most 130 and 132.
+Cells removed are the patch's dead gates: at most 42 and 41. No released cell may move. Nets routed again are
+those on the new cells' pins (214), the removed gates' inputs (about 100), and the new flops' clock, scan input,
+scan output and scan enable (16), about 330, with the same room for repair and for neighbours that the router
+moves: at most 450. Every target of the grade still holds, the latencies and the page time included.
+
+.. table:: Targets of the ECO
+
+   ==================  ========  ========
+   Figure              900 MHz   1 GHz
+   ==================  ========  ========
+   cells_added         <= 130    <= 132
+   cells_removed       <= 42     <= 41
+   cells_moved         0         0
+   nets_rerouted       <= 450    <= 450
+   ==================  ========  ========
+
+18.4 Layout
+-----------
+
+``eco/pause_edit.tcl`` reads the released routed database, removes the fill, creates the patch's cells and nets,
+rewires the changed registers' D pins and deletes the dead gates. Each new cell starts at the centre of the placed
+cells on its nets and is legalized with every released cell locked. Each new flop is the scan twin of its
+synthesized flop. It takes the clock leaf of the nearest released register of its clock, and is stitched into the
+chain after the nearest released scan flop, so that four chains grow by one flop and the 16 stay within 5%. Timing
+repair then runs with every released cell and net held, so only the new cells are sized and only their nets
+buffered. Only the nets whose pins changed lose their wires, and the router's incremental passes route them again.
+Antennas are checked, fill is placed again, and the power grid and the M8 and M9 straps are not touched.
+
+The new registers load two released nets that are already near critical: the replay stage's valid flag and the
+core domain's reset buffer tree. Those nets are rerouted with their new pins and keep their drivers.
