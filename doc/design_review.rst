@@ -12,7 +12,9 @@ them area and pin counts, timing budgets across boundaries and corners, the cloc
 hazards. No tool was run. A first round gave the findings R1 to R12. A second round gave six cases, and every one of
 them was checked against the first version of the plan and found to hold, so each has a row as S1 to S6. The Murphi
 models of the protocol, run before the fence and replay RTL was trusted, found four more faults of the plan, M1 to
-M4, whose fixes changed the architecture and were worked through in the same way.
+M4, whose fixes changed the architecture and were worked through in the same way. The descriptor pause of release 1.3
+was reviewed against the requirements, the plan and the released interface specification and RTL, and gave five
+findings, T1 to T5, whose fixes are in the specification's sections 4.1 and 4.2.
 
 The findings are listed below with the fix now in the plan and the Ajuga-PME interface specification (cited by
 section), or the reason for none, and the test or run that covers each one. The testbench runs are named by their
@@ -208,6 +210,53 @@ covering test or run has passed, and the status names the run that closed it.
        written in one cycle.
      - fence pipeline model, block_release with an assertion in the macro model
      - closed: block_release and the fence pipeline model passed at 4151d82
+   * - T1
+     - The driver sees ``QUIET``, stops the traffic and resets the core while ``acc_out_ready`` is low. Up to four
+       accesses in the fence pipeline and the miss queue are cleared, and no register showed them.
+     - high
+     - ``STATUS.ACC_IDLE`` is 1 only while the fence pipeline and the miss queue are empty, and the driver polls it
+       after the traffic stops and before the reset, with ``acc_out_ready`` given. ``QUIET`` covers pages only,
+       because under steady traffic the pipeline is never empty and a combined bit might never read 1 (sections 4.1
+       and 4.2).
+     - reset_sequence
+     - open
+   * - T2
+     - While the pause is in effect ``desc_ready`` stays high. The driver reads ``DESC_COUNT`` as N, one more
+       descriptor is pushed, and the reset discards N + 1 descriptors, of which only N are submitted again.
+     - high
+     - The driver stops the descriptor source together with the traffic, before it reads ``DESC_COUNT``
+       (section 4.2).
+     - reset_sequence
+     - open
+   * - T3
+     - ``bist_mode`` rises with three descriptors queued. The released pop and head refill do not look at
+       ``bist_mode``, so the head leaves the queue, its page is copied through collars that carry March patterns,
+       and later heads are read from macros that the BIST controller owns.
+     - medium
+     - The pause holds the pop in every mode. In bist mode no descriptor leaves the queue and no head is read from
+       its macros, with or without the pause, and queued descriptors wait for the core reset after the run
+       (sections 4.1 and 10).
+     - bist_queued, which must fail on the released RTL and pass on the patched RTL
+     - open
+   * - T4
+     - A core reset mid-copy leaves tier replies of the old epoch due, and with ``PAUSE`` at 1 ``QUIET`` reads 1 soon
+       after the abort. A second core reset flips the epoch back, a stale write completion is taken as current, and
+       the write count wraps, so the tier is never written again.
+     - medium
+     - No change to the logic, and no count that survives a core reset is added. ``QUIET`` covers only commands
+       issued since the last core reset, and the partners' rule of section 8.3 still holds: no reply may be
+       outstanding from two resets back (section 4.1).
+     - core_reset_replies
+     - open
+   * - T5
+     - The driver has seen ``QUIET`` and stopped the traffic. An AXI reset alone clears ``PAUSE``, the head
+       descriptor leaves the queue, and the driver's core reset lands on its page in flight.
+     - low
+     - None in the logic. ``PAUSE`` is reset with the AXI domain like ``LEAD``, and after any AXI reset the driver
+       starts the sequence again from its first step. A second reset scheme for one bit would carry more risk than
+       a stated sequence (sections 4.1 and 4.2).
+     - axi_reset_pause
+     - open
 
 S5 replaces the part of R7's fix that gated ready and valid asynchronously. R7's own case is still covered, because a
 transfer that completes before the port enable falls is discarded with the rest of the domain's state, and the
