@@ -211,7 +211,7 @@ signoff:
 # detailed placement, its checks and its early sign-off
 # ----------------------------------------------------------------------------
 .PHONY: ci ci-function ci-layout ci-early ci-1g
-ci: ci-function ci-layout ci-early equivalence-place ci-1g
+ci: ci-function ci-layout ci-early equivalence-place ci-1g ci-pause
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function

@@ -264,3 +264,10 @@ pause-bench-released: $(PAUSE_BENCH_DIR)/released/files.f | pause-bench
 	$(call expect_failure,$(PAUSE_BENCH_DIR)/released/bist_queued.log,\
 	  $(call sim_run,$<,pme_tb,$(PAUSE_BENCH_DIR)/released/bist_queued.log,+test=bist_queued),\
 	  a descriptor left the queue in bist mode)
+
+# ----------------------------------------------------------------------------
+# Continuous integration: the patched design and bench, and the pause's runs
+# ----------------------------------------------------------------------------
+.PHONY: ci-pause
+ci-pause: pause-bench pause-bench-released
+	$(SIGNOFF) run $(PAUSE_CONFIG) -j $(SIGNOFF_CORES) --only design,bench --out build/signoff/ci-pause
