@@ -537,3 +537,70 @@ The 1 GHz grade's layout holds 3,810 hold cells (321.1 um2) and no delay cells: 
 not applied to it. The least hold slack at FF is +9.2 ps in the sign-off, and the least at a macro pin is +11.7 ps
 in the flow's extraction. The known limits of section 11 hold for this grade, but for the hold-cell and DRC-window
 rows, which are of release 1.1's ECO.
+
+13 Release 1.3: the descriptor pause
+====================================
+
+Release 1.3 adds a pause of the descriptor queue and two status bits to both grades, as a functional ECO on their
+routed layouts: release 1.1's for the 900 MHz grade and release 1.2's for the 1 GHz grade. The outline, the pins and
+their order, the placement of every released cell, the clock tree and the M8 and M9 straps are those of the
+releases, so each grade drops into the same place of the chip as before. The registers and their timing are
+specified in the interface specification, sections 4.1, 4.2 and 9.
+
+13.1 Registers
+--------------
+
+The new fields are listed below.
+
+.. table:: Register fields of release 1.3
+
+   ========  ================  ======  ==========================================================================
+   Offset    Field             Access  Function
+   ========  ================  ======  ==========================================================================
+   0x004     [8] ``PAUSE``     RW      1 holds every descriptor in the queue; reset 0 by an AXI reset, kept by a
+                                       core reset
+   0x008     [3] ``QUIET``     RO      1 while the pause is in effect and no page is in flight
+   0x008     [4] ``ACC_IDLE``  RO      1 while no access is inside between ``acc_in`` and ``acc_out``
+   ========  ================  ======  ==========================================================================
+
+A write that sets ``PAUSE`` takes effect within 2 core clock edges of ``s_axi_bvalid``, and a write that clears it
+lets the head descriptor leave at the second edge. Bit 8 of ``CONFIG`` was ignored before release 1.3, so a driver
+that writes ``CONFIG`` must now keep it at 0 except to pause.
+
+13.2 Core reset sequence
+------------------------
+
+A core reset discards every descriptor, slot, held header, access inside and copy in progress. From release 1.3 the
+driver resets the core domain in this order:
+
+1. Write ``CONFIG.PAUSE`` = 1.
+2. Poll ``STATUS`` until ``QUIET`` = 1.
+3. Stop the partition's translated traffic and the descriptor source.
+4. Poll ``STATUS`` until ``ACC_IDLE`` = 1, with ``acc_out_ready`` given.
+5. Read ``DESC_COUNT``.
+6. Reset the core domain (section 4).
+7. Submit again the descriptors that ``DESC_COUNT`` showed queued, the last ones pushed, in their order, and clear
+   ``PAUSE`` when the queue may run.
+
+The traffic must not stop before ``QUIET``, because a page ends only after the MMU's second invalidate
+acknowledgement, which follows the last access translated through the old entry. An AXI reset during the sequence
+clears ``PAUSE``, and the sequence starts again from step 1. The chip rule of section 4, that a core reset alone is
+asserted only with the partition's translated traffic stopped, is met by step 3.
+
+13.3 Packages and bins
+----------------------
+
+Each grade's package is built from its ECO layout by ``make handoff`` (900 MHz) and ``make GRADE=1g handoff``
+(1 GHz), with a manifest that names release 1.3, the grade and the commit. Release 1.2's packages are still built
+from the same checkout with ``RELEASE=1.2``.
+
+.. table:: Packages of release 1.3
+
+   =========  ===================  =============================  ==========================================
+   Bin        Grade                Layout                         Package
+   =========  ===================  =============================  ==========================================
+   slower     900 MHz              release 1.1's with the pause   ``build/pme_pause/handoff/``
+   faster     1 GHz                release 1.2's with the pause   ``build/pme_1g_pause/handoff/``
+   =========  ===================  =============================  ==========================================
+
+The GDS of every release is now written without the time of writing, so its hash repeats from build to build.
