@@ -115,11 +115,14 @@ reset-x-netlist: tests/cell_models.py $(RESET_BENCH)
 	  $(call sim_run,$(RESET_NETLIST_DIR)/files.f,reset_x_tb,$(RESET_NETLIST_DIR)/sim.log,),\
 	  ^pass reset X)
 
+# The register block of the RTL checked, the released one or the ECO's patched copy
+RESET_FAULT_SOURCE = $(filter %pme_regs.sv,$(RTL_FILES))
+
 reset-x-fault: tests/cell_models.py $(RESET_BENCH) $(RTL_FILES) tests/cases/reset_x_no_bvalid_reset.sed
-	$(call patch_copy,tests/cases/reset_x_no_bvalid_reset.sed,rtl/pme_regs.sv,$(RESET_FAULT_DIR)/rtl/pme_regs.sv)
+	$(call patch_copy,tests/cases/reset_x_no_bvalid_reset.sed,$(RESET_FAULT_SOURCE),$(RESET_FAULT_DIR)/rtl/pme_regs.sv)
 	$(call run_check,$(RESET_FAULT_DIR)/cells.v.log,$(call RTL_CELLS,$(RESET_FAULT_DIR)/cells.v),^pass cell models)
 	@$(call sim_files,$(RESET_FAULT_DIR)/files.f,$(RESET_FAULT_DIR)/cells.v $(MACRO_MODELS) \
-	  $(patsubst rtl/pme_regs.sv,$(RESET_FAULT_DIR)/rtl/pme_regs.sv,$(RTL_FILES)) tests/reset_x_tb.sv)
+	  $(patsubst $(RESET_FAULT_SOURCE),$(RESET_FAULT_DIR)/rtl/pme_regs.sv,$(RTL_FILES)) tests/reset_x_tb.sv)
 	$(call expect_failure,$(RESET_FAULT_DIR)/sim.log,\
 	  $(call sim_run,$(RESET_FAULT_DIR)/files.f,reset_x_tb,$(RESET_FAULT_DIR)/sim.log,),\
 	  ^FAIL reset X: s_axi_bvalid unknown)
