@@ -105,6 +105,35 @@ def smt_expression(text, scope):
     return either()
 
 
+def cone_walk(netlist, net, memo, leaf, combine):
+    """The value of a net, its cone first: leaf() gives a value where the walk stops, and combine()
+    makes one from a driver whose inputs are all in memo."""
+    stack = [net]
+    while stack:
+        current = stack[-1]
+        if current in memo:
+            stack.pop()
+            continue
+        known = leaf(current)
+        if known is not None:
+            memo[current] = known
+            stack.pop()
+            continue
+        source = netlist.driver[current]
+        if source[0] == "assign":
+            inputs = [source[1]]
+        else:
+            cell, connections = netlist.instances[source[1]]
+            inputs = [connections[pin] for pin in netlist.cells[cell].inputs() if pin in connections]
+        missing = [item for item in inputs if item not in memo]
+        if missing:
+            stack.extend(missing)
+            continue
+        memo[current] = combine(current, source)
+        stack.pop()
+    return memo[net]
+
+
 # ----------------------------------------------------------------------------
 # Cell functions
 # ----------------------------------------------------------------------------
@@ -189,8 +218,16 @@ class Values:
         return None
 
     def value(self, net):
-        if net in self.values:
-            return self.values[net]
+        return cone_walk(self.netlist, net, self.values, self.source_value, self.combine)
+
+    def combine(self, net, source):
+        if source[0] == "assign":
+            return self.values[source[1]]
+        cell, connections = self.netlist.instances[source[1]]
+        scope = {pin: self.values[connections[pin]] if pin in connections else 0
+                 for pin in self.netlist.cells[cell].inputs()}
+        scope["MASK"] = MASK
+        return eval(self.library.outputs[cell][source[2]], scope) & MASK
         stack = [net]
         while stack:
             current = stack[-1]
@@ -301,39 +338,19 @@ class ConeWriter:
         return None
 
     def term(self, net):
-        stack = [net]
-        while stack:
-            current = stack[-1]
-            if current in self.names:
-                stack.pop()
-                continue
-            known = self.source_term(current)
-            if known is not None:
-                self.names[current] = known
-                stack.pop()
-                continue
-            source = self.netlist.driver[current]
-            if source[0] == "assign":
-                inputs = [source[1]]
-            else:
-                cell, connections = self.netlist.instances[source[1]]
-                inputs = [connections[pin] for pin in self.netlist.cells[cell].inputs() if pin in connections]
-            missing = [item for item in inputs if item not in self.names]
-            if missing:
-                stack.extend(missing)
-                continue
-            if source[0] == "assign":
-                body = self.names[source[1]]
-            else:
-                cell, connections = self.netlist.instances[source[1]]
-                scope = {pin: self.names[connections[pin]] if pin in connections else "false"
-                         for pin in self.netlist.cells[cell].inputs()}
-                body = smt_expression(self.library.texts[(cell, source[2])], scope)
-            name = f"{self.prefix}{len(self.names)}"
-            self.lines.append(f"(define-fun {name} () Bool {body})")
-            self.names[current] = name
-            stack.pop()
-        return self.names[net]
+        return cone_walk(self.netlist, net, self.names, self.source_term, self.define)
+
+    def define(self, net, source):
+        if source[0] == "assign":
+            body = self.names[source[1]]
+        else:
+            cell, connections = self.netlist.instances[source[1]]
+            scope = {pin: self.names[connections[pin]] if pin in connections else "false"
+                     for pin in self.netlist.cells[cell].inputs()}
+            body = smt_expression(self.library.texts[(cell, source[2])], scope)
+        name = f"{self.prefix}{len(self.names)}"
+        self.lines.append(f"(define-fun {name} () Bool {body})")
+        return name
 
     def register_next(self, instance):
         cell, connections = self.netlist.instances[instance]
@@ -409,40 +426,31 @@ class Patch:
 
     def tainted(self, net):
         """A net of the patched netlist that new logic or a new register reaches, or that has no match."""
-        stack = [net]
-        while stack:
-            current = stack[-1]
-            if current in self.taint:
-                stack.pop()
-                continue
-            inputs = []
-            if current.startswith("constant "):
-                self.taint[current] = False
-            else:
-                source = self.patched.driver.get(current)
-                if source is None or source[0] == "port":
-                    self.taint[current] = not self.matched(current)
-                elif source[0] == "assign":
-                    inputs = [source[1]]
-                else:
-                    cell, connections = self.patched.instances[source[1]]
-                    kind = self.library.kinds[cell]
-                    if kind == "flop":
-                        self.taint[current] = register_base(source[1]) not in self.release_bases
-                    elif kind != "gate":
-                        self.taint[current] = not self.matched(current)
-                    else:
-                        inputs = [connections[pin] for pin in self.patched.cells[cell].inputs() if pin in connections]
-            if current in self.taint:
-                stack.pop()
-                continue
-            missing = [item for item in inputs if item not in self.taint]
-            if missing:
-                stack.extend(missing)
-                continue
-            self.taint[current] = (not self.matched(current)) or any(self.taint[item] for item in inputs)
-            stack.pop()
-        return self.taint[net]
+        return cone_walk(self.patched, net, self.taint, self.taint_leaf, self.taint_combine)
+
+    def taint_leaf(self, net):
+        if net.startswith("constant "):
+            return False
+        source = self.patched.driver.get(net)
+        if source is None or source[0] == "port":
+            return not self.matched(net)
+        if source[0] == "assign":
+            return None
+        cell = self.patched.instances[source[1]][0]
+        kind = self.library.kinds[cell]
+        if kind == "flop":
+            return register_base(source[1]) not in self.release_bases
+        if kind != "gate":
+            return not self.matched(net)
+        return None
+
+    def taint_combine(self, net, source):
+        if source[0] == "assign":
+            inputs = [source[1]]
+        else:
+            cell, connections = self.patched.instances[source[1]]
+            inputs = [connections[pin] for pin in self.patched.cells[cell].inputs() if pin in connections]
+        return (not self.matched(net)) or any(self.taint[item] for item in inputs)
 
     def same_function(self, net):
         """A match is proved before the release net takes the patched netlist's place."""
