@@ -165,7 +165,6 @@ eco:
 # ----------------------------------------------------------------------------
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG ?= $(GRADE_CONFIG)
-SIGNOFF_CORES  ?= 8
 PROJECT_CHECKS ?= check_floorplan check_floorplan_fault own-checks own-checks-faults \
                   check-lef check-lef-fault sdc-check sdc-check-fault
 
@@ -175,34 +174,43 @@ PROJECT_CHECKS ?= check_floorplan check_floorplan_fault own-checks own-checks-fa
 signoff-layout: final views $(PROJECT_CHECKS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 
-# The 900 MHz grade: release 1.0, then the hold-cell ECO on its routed layout
-# (eco/hold.mk), which is release 1.1, then the pause ECO on that (eco/pause.mk)
-signoff-900: signoff-layout
-	$(MAKE) --no-print-directory signoff-eco
-	$(MAKE) --no-print-directory signoff-pause-900
+# Two jobs side by side, $(1) and $(2), each with its output in its own log;
+# the recipe fails if either does
+define side_by_side
+	@mkdir -p build
+	@$(MAKE) --no-print-directory $(2) > build/$(3).log 2>&1 & second=$$!; \
+	$(MAKE) --no-print-directory $(1); first_status=$$?; \
+	wait $$second; second_status=$$?; \
+	echo "$(2) (build/$(3).log), last lines:"; tail -n 5 build/$(3).log; \
+	[ $$first_status -eq 0 ] || echo "FAIL $@: $(1) failed"; \
+	[ $$second_status -eq 0 ] || echo "FAIL $@: $(2) failed, see build/$(3).log"; \
+	[ $$first_status -eq 0 ] && [ $$second_status -eq 0 ]
+endef
 
-# The 1 GHz grade, in its own folders, on fewer sign-off cores so that both
-# grades fit the machine's 15 side by side (layout 4 threads, sign-off 8 and 6);
-# release 1.2, then the pause ECO on its routed layout
-SIGNOFF_CORES_1G ?= 6
+# The 900 MHz grade: release 1.0, then the hold-cell ECO on its routed layout
+# (eco/hold.mk), which is release 1.1; once that layout stands, its sign-off
+# and the pause ECO on it (eco/pause.mk) run side by side
+signoff-900: signoff-layout
+	$(MAKE) --no-print-directory hold-eco
+	$(call side_by_side,signoff-eco,signoff-pause-900,signoff-pause-900)
+
+# The 1 GHz grade, in its own folders: release 1.2's layout, then its sign-off
+# and the pause ECO on it side by side
 signoff-1g:
-	$(MAKE) --no-print-directory GRADE=1g signoff-layout SIGNOFF_CORES=$(SIGNOFF_CORES_1G)
-	$(MAKE) --no-print-directory signoff-pause-1g
+	$(MAKE) --no-print-directory GRADE=1g final views
+	$(call side_by_side,GRADE=1g signoff-layout SIGNOFF_CORES=$(SIGNOFF_CORES_1G),signoff-pause-1g,signoff-pause-1g)
 
 # Both grades. Release 1.0's routed layout comes first, since the 1 GHz
 # grade's frozen check starts from it; then the grades run side by side, the
-# 1 GHz grade's output in build/signoff-1g.log, and the target fails if either
-# grade does.
+# 1 GHz grade's output in build/signoff-1g.log. Up to four sign-offs run at
+# once, so each takes fewer cores: 6 for releases 1.0 and 1.1, 4 for the rest.
+SIGNOFF_CORES       := 6
+SIGNOFF_CORES_1G    := 4
+PAUSE_SIGNOFF_CORES := 4
+export PAUSE_SIGNOFF_CORES
 signoff:
 	$(MAKE) --no-print-directory final
-	@mkdir -p build
-	@$(MAKE) --no-print-directory signoff-1g > build/signoff-1g.log 2>&1 & grade=$$!; \
-	$(MAKE) --no-print-directory signoff-900; status=$$?; \
-	wait $$grade; grade_status=$$?; \
-	echo "1 GHz grade (build/signoff-1g.log), last lines:"; tail -n 5 build/signoff-1g.log; \
-	[ $$status -eq 0 ] || echo "FAIL signoff: the 900 MHz grade failed"; \
-	[ $$grade_status -eq 0 ] || echo "FAIL signoff: the 1 GHz grade failed, see build/signoff-1g.log"; \
-	[ $$status -eq 0 ] && [ $$grade_status -eq 0 ]
+	$(call side_by_side,signoff-900,signoff-1g,signoff-1g)
 
 # ----------------------------------------------------------------------------
 # Continuous integration: bench, coverage and mutants on the RTL, the flow to

@@ -219,7 +219,7 @@ pause-own-checks: pause-layout pause-except-check pause-except-fault pause-patch
 	$(MAKE) --no-print-directory check-lef check-lef-fault LEF_LAYOUT=$(PAUSE_BUILD)
 	$(MAKE) --no-print-directory sdc-check sdc-check-fault BUILD=$(PAUSE_BUILD) SDC_SIGNOFF=$(PAUSE_SIGNOFF)
 
-PAUSE_SIGNOFF_CORES ?= 6
+PAUSE_SIGNOFF_CORES ?= 4
 
 signoff-pause: pause-own-checks
 	$(SIGNOFF) run $(PAUSE_CONFIG) -j $(PAUSE_SIGNOFF_CORES)
