@@ -213,7 +213,7 @@ $(PAUSE_PICTURE): $(PAUSE_RELEASE)/final/pme.def $(PAUSE_BUILD)/final/pme.def ec
 PAUSE_CHECKS_DIR := $(PAUSE_BUILD)/own-checks
 
 pause-own-checks: pause-layout pause-except-check pause-except-fault pause-patch-fault pause-proof-fault \
-		pause-bench pause-bench-released
+		pause-bench pause-bench-released pause-bench-netlist pause-bench-netlist-released
 	$(MAKE) --no-print-directory own-checks own-checks-faults FINAL_DIR=$(PAUSE_BUILD)/final CHECKS_DIR=$(PAUSE_CHECKS_DIR) \
 		CHAIN_MAP=$(PAUSE_BUILD)/scan_stitch/chains.map SYNTH_RTL="$(PAUSE_RTL)"
 	$(MAKE) --no-print-directory check-lef check-lef-fault LEF_LAYOUT=$(PAUSE_BUILD)
@@ -271,3 +271,34 @@ pause-bench-released: $(PAUSE_BENCH_DIR)/released/files.f | pause-bench
 .PHONY: ci-pause
 ci-pause: pause-bench pause-bench-released
 	$(SIGNOFF) run $(PAUSE_CONFIG) -j $(SIGNOFF_CORES) --only design,bench --out build/signoff/ci-pause
+
+# The same six runs on the ECO's routed netlist, with the cells' models, which
+# the sign-off's netlist simulation does not take; the bist-mode run on the
+# release's routed netlist must fail
+PAUSE_NETLIST_DIR := $(PAUSE_BUILD)/bench_netlist
+
+.PHONY: pause-bench-netlist pause-bench-netlist-released $(addprefix pause-bench-netlist-,$(PAUSE_RUNS))
+.NOTPARALLEL: pause-bench-netlist pause-bench-netlist-released
+
+# pause_routed: the routed netlist of the ECO, or of the release for a file in release/
+pause_routed = $(if $(findstring /release/,$(1)),$(PAUSE_RELEASE),$(PAUSE_BUILD))/final/pme.v
+
+$(PAUSE_NETLIST_DIR)/eco/files.f $(PAUSE_NETLIST_DIR)/release/files.f: $(PAUSE_SRC)/design.json tests/cell_models.py
+	@mkdir -p $(@D)
+	$(call run_check,$(@D)/cells.v.log,$(call NETLIST_CELLS,$(call pause_routed,$@),$(@D)/cells.v),^pass cell models)
+	@$(call sim_files,$@,$(@D)/cells.v $(PAUSE_TB) $(PAUSE_SRC)/tb/fakeregfile_128x64.sv $(PAUSE_SRC)/tb/fakeram_256x64.sv \
+	  $(call pause_routed,$@))
+
+$(addprefix pause-bench-netlist-,$(PAUSE_RUNS)): pause-bench-netlist-%: $(PAUSE_NETLIST_DIR)/eco/files.f
+	@rm -f $(PAUSE_NETLIST_DIR)/eco/$*.log
+	@$(call sim_run,$<,pme_tb,$(PAUSE_NETLIST_DIR)/eco/$*.log,+test=$*) \
+	  || { grep -h 'ERROR\|FAIL\|rror' $(PAUSE_NETLIST_DIR)/eco/$*.log | head -10; echo "FAIL $@: see $(PAUSE_NETLIST_DIR)/eco/$*.log"; exit 1; }
+	@grep -q '^BENCH PASS' $(PAUSE_NETLIST_DIR)/eco/$*.log || { echo "FAIL $@: no BENCH PASS"; exit 1; }
+	@echo "pass $@: BENCH PASS on the ECO's routed netlist"
+
+pause-bench-netlist: $(addprefix pause-bench-netlist-,$(PAUSE_RUNS))
+
+pause-bench-netlist-released: $(PAUSE_NETLIST_DIR)/release/files.f | pause-bench-netlist
+	$(call expect_failure,$(PAUSE_NETLIST_DIR)/release/bist_queued.log,\
+	  $(call sim_run,$<,pme_tb,$(PAUSE_NETLIST_DIR)/release/bist_queued.log,+test=bist_queued),\
+	  a descriptor left the queue in bist mode)
