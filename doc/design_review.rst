@@ -219,7 +219,8 @@ covering test or run has passed, and the status names the run that closed it.
        because under steady traffic the pipeline is never empty and a combined bit might never read 1 (sections 4.1
        and 4.2).
      - reset_sequence
-     - open
+     - closed: passes on the patched RTL (run R25) and on both ECO layouts' routed netlists
+       (``make pause-bench-netlist``)
    * - T2
      - While the pause is in effect ``desc_ready`` stays high. The driver reads ``DESC_COUNT`` as N, one more
        descriptor is pushed, and the reset discards N + 1 descriptors, of which only N are submitted again.
@@ -227,7 +228,8 @@ covering test or run has passed, and the status names the run that closed it.
      - The driver stops the descriptor source together with the traffic, before it reads ``DESC_COUNT``
        (section 4.2).
      - reset_sequence
-     - open
+     - closed: passes on the patched RTL (run R25) and on both ECO layouts' routed netlists
+       (``make pause-bench-netlist``)
    * - T3
      - ``bist_mode`` rises with three descriptors queued. The released pop and head refill do not look at
        ``bist_mode``, so the head leaves the queue, its page is copied through collars that carry March patterns,
@@ -237,7 +239,8 @@ covering test or run has passed, and the status names the run that closed it.
        its macros, with or without the pause, and queued descriptors wait for the core reset after the run
        (sections 4.1 and 10).
      - bist_queued, which must fail on the released RTL and pass on the patched RTL
-     - open
+     - closed: passes on the patched RTL (run R25) and on both ECO layouts' routed netlists
+       (``make pause-bench-netlist``)
    * - T4
      - A core reset mid-copy leaves tier replies of the old epoch due, and with ``PAUSE`` at 1 ``QUIET`` reads 1 soon
        after the abort. A second core reset flips the epoch back, a stale write completion is taken as current, and
@@ -247,7 +250,8 @@ covering test or run has passed, and the status names the run that closed it.
        issued since the last core reset, and the partners' rule of section 8.3 still holds: no reply may be
        outstanding from two resets back (section 4.1).
      - core_reset_replies
-     - open
+     - closed: passes on the patched RTL (run R25) and on both ECO layouts' routed netlists
+       (``make pause-bench-netlist``)
    * - T5
      - The driver has seen ``QUIET`` and stopped the traffic. An AXI reset alone clears ``PAUSE``, the head
        descriptor leaves the queue, and the driver's core reset lands on its page in flight.
@@ -256,7 +260,8 @@ covering test or run has passed, and the status names the run that closed it.
        starts the sequence again from its first step. A second reset scheme for one bit would carry more risk than
        a stated sequence (sections 4.1 and 4.2).
      - axi_reset_pause
-     - open
+     - closed: passes on the patched RTL (run R25) and on both ECO layouts' routed netlists
+       (``make pause-bench-netlist``)
 
 S5 replaces the part of R7's fix that gated ready and valid asynchronously. R7's own case is still covered, because a
 transfer that completes before the port enable falls is discarded with the rest of the domain's state, and the

@@ -37,6 +37,10 @@ area is that of cells, taps and macros without fill.
    R20    e19223a     1 GHz layout again   n/a       n/a        n/a       n/a       n/a         n/a
    R21    7be4c4d     3 sign-offs, PASS    not kept  not kept   not kept  not kept  pass        not kept
    R22    ef4359b     3 sign-offs, PASS    +66.9     0          +5.3      none      pass        13,259
+   R23    2658950     3 sign-offs, PASS    +66.9     0          +5.3      none      pass        13,259
+   R24    56f22a7     ECO trial, routed    +17.0 *   0          +5.0      none      0 router    n/a
+   R25    5ddae94     2 ECO sign-offs      +63.1     0          +5.0      none      pass        13,265
+   R26    87c7c2e     2 ECO sign-offs      +63.1     0          +5.0      none      pass        13,265
    =====  ==========  ===================  ========  =========  ========  ========  ==========  =============
 
 \* before repair, by ideal clocks and fan-out wires. \** at 33 slots, with macros, as synthesized.
@@ -52,7 +56,12 @@ part, whose layout is byte for byte R15's, had not ended its sign-off when this 
 is R19's. R21, a clean ``make signoff`` of commit 7be4c4d, gave SIGNOFF PASS for ``pme``, ``pme-eco`` and
 ``pme-1g``, but its build folder and logs were lost with the machine's cache before its record was written, so its
 figures are not kept and R22 repeated it. R22's row is release 1.1's layout; its run also signed off release 1.0
-(+67.2 ps, +5.1 ps) and the 1 GHz grade (+33.9 ps at 1.000 ns, +9.2 ps), and it is release 1.2's run.
+(+67.2 ps, +5.1 ps) and the 1 GHz grade (+33.9 ps at 1.000 ns, +9.2 ps), and it is release 1.2's run. R23's row
+is release 1.1's layout again, built anew on this machine with all three layouts byte for byte R22's. R24's
+slack is the edit's estimate (\*) on release 1.0's layout in the functional mode, and its hold the flow's at FF.
+R25's and R26's rows are the 900 MHz grade's pause ECO; both runs also signed off the 1 GHz grade's (+34.3 ps at
+1.000 ns, +9.0 ps, 13,464 um2). R25 failed only ``record``, for want of rows, and R26 ran both sign-offs again with
+``--record``.
 
 The records are listed below.
 
@@ -96,6 +105,15 @@ The records are listed below.
    R22    ``r22_release.rst``           release 1.2: a clean checkout of ef4359b gives SIGNOFF PASS for
                                         ``pme``, ``pme-eco`` and ``pme-1g`` in one ``make signoff``, and both
                                         grades' packages build
+   R23    ``r23_rebuild.rst``           releases 1.0 to 1.2 build again byte for byte on a new machine, the
+                                        start of the pause ECO
+   R24    ``r24_pause_trial.rst``       the pause patch must prove every reused net; the edit reads the
+                                        functional constraints; repair of new cells only keeps the logic
+   R25    ``r25_pause_eco.rst``         the pause ECO on both grades: 14 registers changed and 4 added, no
+                                        released cell moved, every check of both sign-offs passed but
+                                        ``record``
+   R26    ``r25_pause_eco.rst``         both ECO sign-offs again with ``--record``: the rows of
+                                        ``runs/signoff.csv`` for ``pme-pause`` and ``pme-1g-pause``
    =====  ============================  ====================================================================
 
 R02 ran from a copy of the synthesized netlist of 32 slots with a constraints file that differed from the committed

@@ -130,4 +130,7 @@ listed as a survivor, as in every release (run R08 proves it equal to the RTL).
    ==========================  ================  ================
 
 The ``record`` check needs a first run with ``--record`` for each new configuration, so both sign-offs were run
-again so (run R26). Not run here: flat timing of the block in a chip, and the six new runs on the routed netlists.
+again so (run R26). Since the sign-off's netlist simulation leaves out the extra bench, the six new runs were then
+also run on each ECO's routed netlist with the cells' models (``make pause-bench-netlist``, now part of
+``pause-own-checks``): all six passed in both grades, and the bist-mode run failed on each release's routed netlist
+with the same message as on the released RTL. Not run here: flat timing of the block in a chip.
