@@ -33,6 +33,23 @@ pme-1g,setup_slack_ns,0.033886
 pme-1g,synth_cells,50282
 pme-1g,timed_endpoints,74405
 pme-1g,wire_length_um,514187
+pme-1g-pause,bench_bist_cycles,5124
+pme-1g-pause,bench_miss_latency,3
+pme-1g-pause,bench_page_cycles,1044
+pme-1g-pause,bench_replay_latency,4
+pme-1g-pause,cell_area_um2,8689.01
+pme-1g-pause,core_area_um2,24203.6
+pme-1g-pause,die_area_um2,24945.4
+pme-1g-pause,excepted_endpoints,12
+pme-1g-pause,exceptions,11
+pme-1g-pause,hold_slack_ns,0.00902
+pme-1g-pause,max_delays_ns,0.57
+pme-1g-pause,period_ns,1
+pme-1g-pause,power_mw,133.646
+pme-1g-pause,setup_slack_ns,0.034255
+pme-1g-pause,synth_cells,50372
+pme-1g-pause,timed_endpoints,74427
+pme-1g-pause,wire_length_um,519914
 pme-eco,bench_bist_cycles,5124
 pme-eco,bench_miss_latency,3
 pme-eco,bench_page_cycles,1044
@@ -51,3 +68,20 @@ pme-eco,setup_slack_ns,0.066851
 pme-eco,synth_cells,50195
 pme-eco,timed_endpoints,74405
 pme-eco,wire_length_um,520950
+pme-pause,bench_bist_cycles,5124
+pme-pause,bench_miss_latency,3
+pme-pause,bench_page_cycles,1044
+pme-pause,bench_replay_latency,4
+pme-pause,cell_area_um2,8490.04
+pme-pause,core_area_um2,24203.6
+pme-pause,die_area_um2,24945.4
+pme-pause,excepted_endpoints,12
+pme-pause,exceptions,11
+pme-pause,hold_slack_ns,0.005025
+pme-pause,max_delays_ns,0.636
+pme-pause,period_ns,1.111
+pme-pause,power_mw,120.107
+pme-pause,setup_slack_ns,0.06312
+pme-pause,synth_cells,50012
+pme-pause,timed_endpoints,74427
+pme-pause,wire_length_um,524141
