@@ -134,3 +134,19 @@ again so (run R26). Since the sign-off's netlist simulation leaves out the extra
 also run on each ECO's routed netlist with the cells' models (``make pause-bench-netlist``, now part of
 ``pause-own-checks``): all six passed in both grades, and the bist-mode run failed on each release's routed netlist
 with the same message as on the released RTL. Not run here: flat timing of the block in a chip.
+
+Run R26
+=======
+
+Both sign-offs ran again in the working checkout at commit 87c7c2e, on the same layouts, with ``--record``
+(19:37 to 20:21 UTC, side by side on 6 cores each). Every figure equalled R25's, and the rows of
+``runs/signoff.csv`` for the two configurations were written from them:
+
+.. code-block:: text
+
+   SIGNOFF PASS pme-pause: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pme-1g-pause: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The ECO's own figures from the ``frozen`` check: 90 and 114 cells added, 42 and 41 removed, none resized or moved,
+311 and 330 nets routed again, all within the targets of plan section 18.3. Static IR drop was 1.79% and 1.99% on
+VDD, as in the releases.
