@@ -150,3 +150,12 @@ Both sign-offs ran again in the working checkout at commit 87c7c2e, on the same 
 The ECO's own figures from the ``frozen`` check: 90 and 114 cells added, 42 and 41 removed, none resized or moved,
 311 and 330 nets routed again, all within the targets of plan section 18.3. Static IR drop was 1.79% and 1.99% on
 VDD, as in the releases.
+
+GDS without a time of writing
+=============================
+
+``flow/gds.py`` now writes no time into the GDS library and structure records. The same DEF then gives the same
+bytes: the 900 MHz ECO's GDS came out as SHA-256 262d39955bc8da88... from two writes a minute apart and again in
+its package. The change moves the GDS hash of every release that is built again, releases 1.0, 1.1 and 1.2
+included, once and for good; their routed DEF, netlist and SPEF, and so their sign-off figures, do not move. Release
+1.1's GDS written so is d3a9b3f8a352c3b8... (in release 1.2's 900 MHz package, ``RELEASE=1.2``).
