@@ -41,6 +41,7 @@ area is that of cells, taps and macros without fill.
    R24    56f22a7     ECO trial, routed    +17.0 *   0          +5.0      none      0 router    n/a
    R25    5ddae94     2 ECO sign-offs      +63.1     0          +5.0      none      pass        13,265
    R26    87c7c2e     2 ECO sign-offs      +63.1     0          +5.0      none      pass        13,265
+   R27    9d8b3ba     clean run, stopped   +34.3     0          +9.0      none      pass        13,464
    =====  ==========  ===================  ========  =========  ========  ========  ==========  =============
 
 \* before repair, by ideal clocks and fan-out wires. \** at 33 slots, with macros, as synthesized.
@@ -61,7 +62,9 @@ is release 1.1's layout again, built anew on this machine with all three layouts
 slack is the edit's estimate (\*) on release 1.0's layout in the functional mode, and its hold the flow's at FF.
 R25's and R26's rows are the 900 MHz grade's pause ECO; both runs also signed off the 1 GHz grade's (+34.3 ps at
 1.000 ns, +9.0 ps, 13,464 um2). R25 failed only ``record``, for want of rows, and R26 ran both sign-offs again with
-``--record``.
+``--record``. R27, a clean ``make signoff`` of 9d8b3ba, gave SIGNOFF PASS for ``pme``, ``pme-1g`` and
+``pme-1g-pause`` (its row, at 1.000 ns) before it was stopped with ``pme-eco`` and ``pme-pause`` still running; it
+is repeated whole for the release.
 
 The records are listed below.
 
