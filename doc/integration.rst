@@ -21,6 +21,11 @@ Release 1.2 holds both: a clean checkout of it signed off release 1.0's layout, 
 grade and built both packages (run R22). Sections 1 to 11 give the 900 MHz grade; the 1 GHz grade keeps them but
 for what section 12 states.
 
+Release 1.3 adds a pause of the descriptor queue and two status bits to both grades, as a functional ECO on the
+layouts of release 1.2, and keeps their outline, pins, pin order, clock tree and power grid (section 13). A clean
+checkout of it signed off all five layouts of releases 1.0 to 1.3 and built both grades' packages of release 1.3
+(run R28). Its figures that differ from release 1.2's are given in section 13.4.
+
 The 900 MHz grade is release 1.1, whose layout is release 1.0's with a hold-cell ECO. The ECO took out 1,460 hold
 cells and put 237 of the kit's delay cells (``HB1xp67`` to ``HB4xp67``) in place of chains of them, and left the
 logic, the clock tree, the placement of every other cell, the power grid, the pins and the outline as they were.
@@ -604,3 +609,28 @@ from the same checkout with ``RELEASE=1.2``.
    =========  ===================  =============================  ==========================================
 
 The GDS of every release is now written without the time of writing, so its hash repeats from build to build.
+
+13.4 Figures of release 1.3
+---------------------------
+
+The figures below are those of the sign-off of each grade's release 1.3 layout in run R28, beside those of the
+layout that it starts from in the same run. Every other figure of sections 1 to 12 stays as given there.
+
+.. table:: Release 1.3 against release 1.2, run R28
+
+   ================================  ============  ============  ============  ============
+   Figure                            900 MHz, 1.2  900 MHz, 1.3  1 GHz, 1.2    1 GHz, 1.3
+   ================================  ============  ============  ============  ============
+   Worst setup at SS                 +66.9 ps      +63.1 ps      +33.9 ps      +34.3 ps
+   Worst hold at FF                  +5.3 ps       +5.0 ps       +9.2 ps       +9.0 ps
+   Cell area                         8,483.9 um2   8,490.0 um2   8,679.7 um2   8,689.0 um2
+   Workload power at SS              120.09 mW     120.11 mW     133.62 mW     133.65 mW
+   Static IR drop, VDD               1.79%         1.79%         1.99%         1.99%
+   Registers                         11,158        11,162        11,158        11,162
+   Scan chain lengths                697, 698      697 to 700    697, 698      697 to 699
+   ================================  ============  ============  ============  ============
+
+The four new flops are in the chain order file ``scan_chains.txt`` of each package, which replaces release 1.2's.
+The worst hold of the 900 MHz grade is still at the input ``desc_data[67]`` into the descriptor queue's write
+register, 0.3 ps thinner than in release 1.2, so the margin for a chip's flat timing of section 11 is thinner by
+as much.

@@ -42,6 +42,7 @@ area is that of cells, taps and macros without fill.
    R25    5ddae94     2 ECO sign-offs      +63.1     0          +5.0      none      pass        13,265
    R26    87c7c2e     2 ECO sign-offs      +63.1     0          +5.0      none      pass        13,265
    R27    9d8b3ba     clean run, stopped   +34.3     0          +9.0      none      pass        13,464
+   R28    21ff4fa     5 sign-offs, PASS    +63.1     0          +5.0      none      pass        13,265
    =====  ==========  ===================  ========  =========  ========  ========  ==========  =============
 
 \* before repair, by ideal clocks and fan-out wires. \** at 33 slots, with macros, as synthesized.
@@ -64,7 +65,9 @@ R25's and R26's rows are the 900 MHz grade's pause ECO; both runs also signed of
 1.000 ns, +9.0 ps, 13,464 um2). R25 failed only ``record``, for want of rows, and R26 ran both sign-offs again with
 ``--record``. R27, a clean ``make signoff`` of 9d8b3ba, gave SIGNOFF PASS for ``pme``, ``pme-1g`` and
 ``pme-1g-pause`` (its row, at 1.000 ns) before it was stopped with ``pme-eco`` and ``pme-pause`` still running; it
-is repeated whole for the release.
+is repeated whole for the release. R28, that repetition on 21ff4fa, gave SIGNOFF PASS for all five
+configurations in 124 minutes and is release 1.3's run; its row is the 900 MHz grade's pause layout, and the 1 GHz
+grade's gave +34.3 ps at 1.000 ns and +9.0 ps, as in R25 to R27.
 
 The records are listed below.
 
@@ -117,6 +120,9 @@ The records are listed below.
                                         ``record``
    R26    ``r25_pause_eco.rst``         both ECO sign-offs again with ``--record``: the rows of
                                         ``runs/signoff.csv`` for ``pme-pause`` and ``pme-1g-pause``
+   R28    ``r28_release.rst``           release 1.3: a clean checkout of 21ff4fa gives SIGNOFF PASS for all
+                                        five configurations in one ``make signoff``, with every routed file
+                                        byte for byte R22's or R26's, and both grades' packages build
    =====  ============================  ====================================================================
 
 R02 ran from a copy of the synthesized netlist of 32 slots with a constraints file that differed from the committed
