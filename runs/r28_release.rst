@@ -22,7 +22,8 @@ Verdicts
 ========
 
 ``make signoff`` ended with exit status 0 after 124 minutes (2026-12-22 22:02 to 2026-12-23 00:06 UTC), on the 15
-cores of the machine with the thread counts that the Makefile pins. The five verdict lines, in the order in which
+cores of the machine with the thread counts that the Makefile pins; no other build ran on the machine meanwhile,
+and its load average read 7.0 (one minute) to 9.0 (a quarter of an hour) at 23:31 UTC. The five verdict lines, in the order in which
 they were written (22:56, 23:09, 23:17, 23:50 and 00:06 UTC):
 
 .. code-block:: text
@@ -121,7 +122,8 @@ Not run
 =======
 
 ``.ci/run`` was not run within this run. It ran on a clean clone of commit 21ff4fa when that commit landed and
-passed in 895 s. The chip's flat timing of the
+passed in 895 s, and on a clean clone of commit 659d174, which declares the release and adds only documents to
+21ff4fa, with an empty HOME, where it ended with exit status 0 after 14 minutes. The chip's flat timing of the
 block's netlist with a top was not run, and the hold margins above are those of the block timed alone (integration
 notes, section 11). The six pause runs are an extra bench of the sign-off, which counts them in coverage and
 mutants but does not simulate them on the routed netlist; the project's own check ran them on both routed
