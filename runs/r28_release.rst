@@ -113,6 +113,11 @@ the twelve files of the hand-off package. The 900 MHz grade's GDS is SHA-256 262
 the GDS written in the working checkout in runs R25 and R26, and the 1 GHz grade's is 1660007ba4ab07df.... The two
 grades' abstracts ``pme.lef`` are byte for byte the same file (3a8ebceaee6fe79d...).
 
+In the same checkout ``make RELEASE=1.2 handoff`` and ``make GRADE=1g RELEASE=1.2 handoff`` then built release
+1.2's packages, each with exit status 0 and a manifest naming release 1.2, its grade and commit 21ff4fa. Release
+1.1's GDS came out as d3a9b3f8a352c3b8..., the hash recorded in run R26's record for the GDS written without a
+time, and the 1 GHz grade's of release 1.2 as 2cd1c5e496350b06....
+
 The timing views are written in one session a corner, each with only that corner's libraries loaded, and from the
 functional constraints without their driving cell. In the 900 MHz package the clock-to-output of ``acc_out_valid``
 at the smallest load reads 418.5 ps in the slow view, 297.6 ps in the typical and 229.1 ps in the fast one, so the
