@@ -38,8 +38,8 @@ SYNTH_STAMP := $(BUILD)/synth_inputs.sha
 $(SYNTH_STAMP): $(SYNTH_RTL) $(SYNTH_SDC_ALL) tools/synth.tcl FORCE
 	@test -n "$(SYNTH_RTL)"
 	@mkdir -p $(@D)
-	@{ echo '$(GATESYN) $(SYNTH_RTL)'; sha256sum $(filter-out FORCE,$^); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ echo '$(GATESYN) $(SYNTH_RTL)'; sha256sum $(filter-out FORCE,$^); } > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(SYNTH_NETLIST): $(SYNTH_STAMP)
 	rm -rf $(SYNTH_DIR)
