@@ -50,6 +50,8 @@ final_INPUTS        := flow/final.tcl $(BUILD)/fill/pme.odb
 # ----------------------------------------------------------------------------
 # A stage reruns when the content of its inputs changes: the stamp holds their
 # hashes and is rewritten only when one differs, so its date moves only then.
+# Each make writes its own draft of a stamp, since the sign-off's parallel
+# makes check the shared stamps at the same time.
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .PRECIOUS: $(BUILD)/%/inputs.sha $(BUILD)/%/pme.odb
@@ -57,8 +59,8 @@ final_INPUTS        := flow/final.tcl $(BUILD)/fill/pme.odb
 
 $(BUILD)/%/inputs.sha: $$($$*_INPUTS) $(COMMON) FORCE
 	@mkdir -p $(@D)
-	@{ echo '$(PNR) $(PNR_FLAGS) $(NETLIST) $(FLOW_SDC)'; sha256sum $(COMMON) $($*_INPUTS); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ echo '$(PNR) $(PNR_FLAGS) $(NETLIST) $(FLOW_SDC)'; sha256sum $(COMMON) $($*_INPUTS); } > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(BUILD)/%/pme.odb: $(BUILD)/%/inputs.sha
 	$(PNR) $(PNR_FLAGS) flow/$*.tcl > $(BUILD)/$*/run.log 2>&1 || { tail -5 $(BUILD)/$*/run.log; exit 1; }

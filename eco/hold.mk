@@ -34,8 +34,8 @@ final_ECO_INPUTS  := eco/hold_finish.tcl $(ECO_BUILD)/route/pme.odb
 # A stage reruns when the content of its inputs changes, as the flow's do
 $(ECO_BUILD)/%/inputs.sha: $$($$*_ECO_INPUTS) $(COMMON) FORCE
 	@mkdir -p $(@D)
-	@{ echo '$(PNR) $(PNR_FLAGS)'; sha256sum $(COMMON) $($*_ECO_INPUTS); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ echo '$(PNR) $(PNR_FLAGS)'; sha256sum $(COMMON) $($*_ECO_INPUTS); } > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(ECO_FF_SPEF):
 	@echo "FAIL hold ECO: $@ is missing; the ECO selection needs the sign-off of release 1.0 (make signoff)"

@@ -16,8 +16,8 @@ PAUSE_RTL      = $(addprefix $(PAUSE_SRC)/,$(shell python3 -c 'import json; prin
 # ----------------------------------------------------------------------------
 $(PAUSE_SRC)/inputs.sha: $(wildcard rtl/*) $(wildcard tb/*) design.json $(PAUSE_PATCHES) eco/pause_design.py FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(PAUSE_SRC)/design.json: $(PAUSE_SRC)/inputs.sha
 	rm -rf $(PAUSE_SRC)/rtl $(PAUSE_SRC)/tb
@@ -70,8 +70,8 @@ final_PAUSE_INPUTS := eco/hold_finish.tcl $(PAUSE_BUILD)/route/pme.odb
 # A stage reruns when the content of its inputs changes, as the flow's do
 $(PAUSE_BUILD)/%/pause_inputs.sha: $$($$*_PAUSE_INPUTS) $(COMMON) FORCE
 	@mkdir -p $(@D)
-	@{ echo '$(PNR) $(PNR_FLAGS) $(GRADE)'; sha256sum $(COMMON) $($*_PAUSE_INPUTS); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ echo '$(PNR) $(PNR_FLAGS) $(GRADE)'; sha256sum $(COMMON) $($*_PAUSE_INPUTS); } > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 # ----------------------------------------------------------------------------
 # Stages
