@@ -636,3 +636,187 @@ Antennas are checked, fill is placed again, and the power grid and the M8 and M9
 
 The new registers load two released nets that are already near critical: the replay stage's valid flag and the
 core domain's reset buffer tree. Those nets are rerouted with their new pins and keep their drivers.
+
+19 Release 1.4: spare cells
+===========================
+
+A block that is taped out carries spare cells, so that a later functional fix changes only the metal and via
+layers. Neither grade has any: the ECOs of releases 1.1 and 1.3 added and removed cells. Release 1.4 puts clusters
+of spare cells into the routed layouts of release 1.3 of both grades. The function, RTL, bench, netlist function and
+every target of each grade are those of release 1.3, and the next functional change is made on this base as a
+metal-only ECO. The sign-off names are ``pme-spare`` and ``pme-1g-spare``.
+
+The spare cells serve no function of releases 1.0 to 1.3. They are not part of the design's size (about 50,000
+cells), and every figure of this plan, the README and the records counts them apart from the design's cells.
+Releases 1.0 to 1.3 keep no spare cell and rebuild unchanged.
+
+19.1 Mix
+--------
+
+Every cluster holds the same 14 cells, listed below with the reason for each.
+
+.. table:: Cells of one cluster
+
+   ==================  ========  ==========================  ======================================================
+   Kind                Count     Cell                        Reason
+   ==================  ========  ==========================  ======================================================
+   Scan flop           2         ``SDFHx1_ASAP7_75t_R``      a fix that adds state can still join a chain; the scan
+                                                             swap's cell, so the same as every design register
+   Inverter            2         ``INVx1_ASAP7_75t_R``       polarity, and the commonest gate of a small fix
+   NAND2               2         ``NAND2x1_ASAP7_75t_R``     the commonest gates of a small fix
+   NOR2                2         ``NOR2x1_ASAP7_75t_R``      the commonest gates of a small fix
+   AOI22               1         ``AOI22x1_ASAP7_75t_R``     compare and select logic in one cell
+   OAI22               1         ``OAI22x1_ASAP7_75t_R``     compare and select logic in one cell
+   XOR2                1         ``XOR2x1_ASAP7_75t_R``      compare and parity
+   Buffer              1         ``BUFx2_ASAP7_75t_R``       a longer net to the change
+   Tie-high, tie-low   1 each    ``TIEHIx1``, ``TIELOx1``    hold the spare inputs
+   ==================  ========  ==========================  ======================================================
+
+Each cell is the kit's smallest of its kind that is not on the design's don't-use list (``*xp*`` and ``*x1p*``
+bar the smaller and fractional sizes), except the flop. ``SDF*`` is on that list only to keep scan flops out of
+synthesis, and ``SDFHx1`` is the cell that the scan swap puts in (section 16), so the spare stage names it and the
+project's own check fails on any other flop cell. The flavour is RVT, the one that most released logic cells have
+(53,672 of 58,917 in the 900 MHz grade and 54,619 of 61,713 in the 1 GHz grade, fill and taps not counted), so the
+SLVT share falls slightly.
+
+A spare NAND2 or NOR2 with one input left on its tie is an inverter, an AOI22 with one pair held at 0 is a NAND2
+and with one input of each pair held at 1 a NOR2, and an OAI22 the other way round. The mix was checked against the
+pause ECO's patch (section 18.2), the one functional change that the block has had. Every gate kind of that patch,
+from either grade's synthesis, is made from the spare kinds as listed below, so the mix is kept. Three kinds need
+one more NAND2, NOR2 or XOR2 than a cluster holds, and take it from a neighbouring cluster, which is at most about
+50 um away.
+
+.. table:: Gate kinds of the pause patch made from spare cells
+
+   ==========  =======  =======  ===========================================================  ==========
+   Kind        900      1 GHz    Made from spares                                             Clusters
+   ==========  =======  =======  ===========================================================  ==========
+   INV         19       16       INV                                                          1
+   BUF         2        0        BUF                                                          1
+   NOR2        2        3        NOR2                                                         1
+   AND2        5        10       NAND2, INV                                                   1
+   OR2         5        2        NOR2, INV                                                    1
+   AND3        2        2        NOR2(NAND2(a, b), INV(c))                                    1
+   OR3         2        1        NAND2(NOR2(a, b), INV(c))                                    1
+   AND4        7        8        NOR2(NAND2(a, b), NAND2(c, d))                               1
+   OR4         2        4        NAND2(NOR2(a, b), NOR2(c, d))                                1
+   AND5        9        7        AND4 with its NOR2 fed by NAND2(c, INV(NAND2(d, e))),         1
+                                 the AOI22 as the third NAND2
+   OR5         1        0        the dual of AND5, the OAI22 as the third NOR2                1
+   AO32        6        9        INV(AOI22(a1, INV(NAND2(a2, a3)), b1, b2))                   1
+   AO33        2        2        INV(AOI22(a1, a2 a3, b1, b2 b3)), the two ANDs as NAND2      1
+                                 and INV, one INV a NOR2
+   AO222       0        1        NAND2(AOI22(a1, a2, b1, b2), NAND2(c1, c2))                  1
+   AO332       1        1        NAND2(AOI22(a1, a2 a3, b1, b2 b3), NAND2(c1, c2)): four      2
+                                 NAND2, two INV
+   AOI211      1        1        AOI22(a1, a2, INV(NOR2(b, c)), 1)                            1
+   OA21        0        1        INV(OAI22(a1, a2, b, b))                                     1
+   OA211       7        6        NOR2(NOR2(a1, a2), NAND2(b, c))                              1
+   OA332       3        2        the dual of AO332: four NOR2, two INV, OAI22                 2
+   OAI22       3        3        OAI22                                                        1
+   FA          4        5        sum XOR2(XOR2(a, b), c), carry INV(AOI22(a, b, c, a ^ b))    2
+   DFFHQN      4        4        SDFHx1 with SE and SI on the tie-low, QN as the output       1
+   ==========  =======  =======  ===========================================================  ==========
+
+The counts are the patch's gates and flops of each grade (87 and 88, section 18.2), before timing repair, by kind
+regardless of size and flavour.
+
+19.2 Places
+-----------
+
+Every standard-cell site must lie within 25 um, along x plus along y, of a cluster's centre. A regular grid alone
+cannot give that here: the copy-buffer row and its halos block a band about 38 um high, and its pin channels keep
+only about 4 um of sites, whose middles are about 19 um from the nearest open row. So ``eco/spare_sites.py`` derives
+the places from release 1.3's routed DEF by query, from its rows and macro places:
+
+- Every gap of at most 10 um between two facing macro edges, or between a macro edge and the core's, that holds
+  sites is a channel. There are 15: the four pin channels of the copy-buffer row, the channels of the held queue's
+  2 by 2 block and its west edge, the gaps from the held queue and the descriptor macros to the copy-buffer row,
+  and the gap between the two descriptor macros. The 1.2 um gaps between back-to-back macros hold no site.
+- A place stands at each end of every channel, stepped out along it to the first site and 1 um further, so just
+  outside the macro band. The 30 ends merge where they lie within 6 um of each other, at the crossings of the held
+  queue's block and beside the descriptor macros, into 21 places.
+- A staggered grid covers the open rows: rows of places 16 um apart, places 32 um apart along a row, and alternate
+  rows offset by 16 um. A grid place that falls off the rows (on a macro or halo), inside a channel, or within 6 um
+  of a channel place is dropped, which leaves 30.
+- The pitch is the largest of 25 um down to 12 um in steps of 0.5 um whose places bring every site within 24 um of
+  one, which leaves 1 um of the 25 um to the legalizer. The largest that does is 16 um, and the farthest site is
+  then 23.86 um from its place.
+
+The floorplan is the same in both grades, so both get the same 51 places and 714 spare cells, 1.4% of the design's
+cells. The places are listed in ``build/pme_spare/sites/sites.txt`` (``make spare-sites``).
+
+19.3 Connection
+---------------
+
+Every spare input is tied through its cluster's tie cells and every spare output is left open. The inputs of the
+NAND2s and the AOI22 go to the tie-high, all others to the tie-low. The spare flops' data, scan input and scan enable
+are tied low, and they join no scan chain, so the 16 chains keep their lengths. Each spare flop takes ``core_clk``
+from the nearest leaf of the existing tree: a net driven by a clock buffer that clocks registers and reaches the
+``core_clk`` port through buffers alone, so no gated or divided clock is taken. A flop whose clock pin carries no
+clock would be reported by the timer's setup check, and a later fix then needs no clock routing. No clock tree cell
+is changed or moved.
+
+19.4 Cost
+---------
+
+The figures below follow from the libraries' views at SS and from the places, before any run.
+
+.. table:: What the spare cells add, each grade
+
+   ==========================  ============================================================  ==============
+   Figure                      Derivation                                                    Value
+   ==========================  ============================================================  ==============
+   Cells                       51 clusters x 14                                              714
+   Cell area                   51 x 1.793 um2 (6.642 um of row a cluster)                    91.5 um2
+   Utilization                 91.5 um2 over the core's 24,203.6 um2                         +0.38 points
+   Clock pins                  102 flops x 0.448 fF (``SDFHx1`` clock pin)                   45.7 fF
+   Clock power                 pins and about 2 um of wire a flop at 0.63 V, and the
+                               flops' own clock power of about 0.6 fJ a cycle, at 900 MHz    about 0.09 mW
+   Leakage at SS               51 x 11.6 nW, the mean over input states                      0.6 uW
+   ==========================  ============================================================  ==============
+
+The clock power is 0.07% of the workload's 120 mW and the leakage far less, so every power and IR-drop target keeps
+its margin. The clock tree gains 102 sinks on about a quarter of its 220 leaves, one to four a leaf. Each adds
+0.45 fF and a short wire to a leaf that already drives about 50 flops, which delays the leaf by well under 1 ps,
+more where two clusters share a leaf or a cluster lies far from the nearest leaf.
+
+19.5 Targets of the release
+---------------------------
+
+The release's own targets follow from the places above. Cells added are exactly the 714 spare cells, and no cell
+is removed or moved. Nets routed again are bounded by those that the spares need or displace:
+
+- the tie nets, two a cluster: 102;
+- the clock leaves that take spare flops, at most one a flop: 102;
+- released nets whose wires cross a spare cell's pins or obstructions on M1, V1 and M2. Only the flop and the XOR2
+  have M2 and V1 obstructions, and the other spare cells lie on free sites, whose M1 holds no wire. A row carries
+  six M2 tracks between its rails, so the 153 flops and XOR2s displace at most 918 nets;
+
+in all at most 1,122, with 30% more for neighbours that the router moves (the pause ECO's router moved 21% and 28%
+more nets than it had routed again): at most 1,460.
+
+.. table:: Targets of the release, each grade
+
+   ==================  ==========
+   Figure              Target
+   ==================  ==========
+   cells_added         714
+   cells_removed       0
+   cells_moved         0
+   nets_rerouted       <= 1,460
+   ==================  ==========
+
+Every target of the grade still holds: timing in all three modes at both corners, the latencies and the page time,
+the BIST run, IR drop, the SLVT share, the chains and the outline.
+
+19.6 Layout
+-----------
+
+``eco/spare_edit.tcl`` reads each grade's release 1.3 routed database and removes the fill. Each cluster's cells are
+set in two rows about its place and legalized with every released cell locked, so they take the nearest free
+sites. The tie nets are made and every spare input tied, and each spare flop is joined to its leaf. A released net
+loses its wires only where one of them, on M1, V1 or M2, overlaps or comes within the layer's spacing of a spare
+cell's pin or obstruction. The new nets, the leaves that took flops and those displaced nets are routed again by the
+router's incremental passes, antennas are checked, and fill is placed again. The power grid and the M8 and M9
+straps are not touched.
