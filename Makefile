@@ -242,3 +242,4 @@ include eco/hold.mk
 include flow/handoff.mk
 include flow/classes.mk
 include eco/pause.mk
+include eco/spare.mk

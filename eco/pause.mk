@@ -224,11 +224,15 @@ PAUSE_SIGNOFF_CORES ?= 4
 signoff-pause: pause-own-checks
 	$(SIGNOFF) run $(PAUSE_CONFIG) -j $(PAUSE_SIGNOFF_CORES)
 
+# Once a grade's pause layout stands, its sign-off and the spare cells' stage
+# and sign-off on it (eco/spare.mk) run side by side
 signoff-pause-900:
-	$(MAKE) --no-print-directory signoff-pause
+	$(MAKE) --no-print-directory pause-layout
+	$(call side_by_side,signoff-pause,signoff-spare-900,signoff-spare-900)
 
 signoff-pause-1g:
-	$(MAKE) --no-print-directory GRADE=1g signoff-pause
+	$(MAKE) --no-print-directory GRADE=1g pause-layout
+	$(call side_by_side,GRADE=1g signoff-pause,signoff-spare-1g,signoff-spare-1g)
 
 # ----------------------------------------------------------------------------
 # The pause's own bench runs, four-state, on the patched and released RTL
@@ -276,12 +280,14 @@ ci-pause: pause-bench pause-bench-released
 # the sign-off's netlist simulation does not take; the bist-mode run on the
 # release's routed netlist must fail
 PAUSE_NETLIST_DIR := $(PAUSE_BUILD)/bench_netlist
+PAUSE_ROUTED      := $(PAUSE_BUILD)
 
 .PHONY: pause-bench-netlist pause-bench-netlist-released $(addprefix pause-bench-netlist-,$(PAUSE_RUNS))
 .NOTPARALLEL: pause-bench-netlist pause-bench-netlist-released
 
-# pause_routed: the routed netlist of the ECO, or of the release for a file in release/
-pause_routed = $(if $(findstring /release/,$(1)),$(PAUSE_RELEASE),$(PAUSE_BUILD))/final/pme.v
+# pause_routed: the routed netlist of the ECO (or of a later layout of it, in
+# PAUSE_ROUTED), or of the release for a file in release/
+pause_routed = $(if $(findstring /release/,$(1)),$(PAUSE_RELEASE),$(PAUSE_ROUTED))/final/pme.v
 
 $(PAUSE_NETLIST_DIR)/eco/files.f $(PAUSE_NETLIST_DIR)/release/files.f: $(PAUSE_SRC)/design.json tests/cell_models.py
 	@mkdir -p $(@D)

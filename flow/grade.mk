@@ -5,7 +5,6 @@
 # 1 GHz grade. The grade's layout scripts read PME_GRADE (flow/settings.tcl).
 
 GRADE   ?=
-RELEASE ?= 1.3
 
 ifeq ($(GRADE),)
 BUILD           := build/pme
@@ -18,6 +17,10 @@ PAUSE_BUILD     := build/pme_pause
 PAUSE_CONFIG    := signoff/pme_pause.toml
 PAUSE_EXCEPT    := signoff/pme_pause.except.toml
 PAUSE_SIGNOFF   := build/signoff/pme-pause
+SPARE_BUILD     := build/pme_spare
+SPARE_CONFIG    := signoff/pme_spare.toml
+SPARE_EXCEPT    := signoff/pme_spare.except.toml
+SPARE_SIGNOFF   := build/signoff/pme-spare
 else ifeq ($(GRADE),1g)
 BUILD           := build/pme_1g
 CONSTRAINTS_DIR := constraints/1g
@@ -30,21 +33,30 @@ PAUSE_BUILD     := build/pme_1g_pause
 PAUSE_CONFIG    := signoff/pme_1g_pause.toml
 PAUSE_EXCEPT    := signoff/pme_1g_pause.except.toml
 PAUSE_SIGNOFF   := build/signoff/pme-1g-pause
+SPARE_BUILD     := build/pme_1g_spare
+SPARE_CONFIG    := signoff/pme_1g_spare.toml
+SPARE_EXCEPT    := signoff/pme_1g_spare.except.toml
+SPARE_SIGNOFF   := build/signoff/pme-1g-spare
 export PME_GRADE := 1g
 else
 $(error GRADE is '$(GRADE)': the grades are '' (900 MHz) and 1g)
 endif
 
-# The hand-off takes release 1.3's layout of the grade, the pause ECO's, unless
-# RELEASE=1.2 names the layout released before it (release 1.1's for the 900
-# MHz grade, which release 1.2 holds unchanged)
-ifeq ($(RELEASE),1.3)
+# The hand-off takes release 1.4's layout of the grade, the spare cells' on
+# the pause ECO's, unless RELEASE names an earlier one: 1.3 the pause ECO's
+# layout, 1.2 the layout released before it (release 1.1's for the 900 MHz
+# grade, which release 1.2 holds unchanged)
+RELEASE ?= 1.4
+ifeq ($(RELEASE),1.4)
+HANDOFF_LAYOUT    := $(SPARE_BUILD)
+HANDOFF_CHAIN_MAP := $(SPARE_BUILD)/scan_stitch/chains.map
+else ifeq ($(RELEASE),1.3)
 HANDOFF_LAYOUT    := $(PAUSE_BUILD)
 HANDOFF_CHAIN_MAP := $(PAUSE_BUILD)/scan_stitch/chains.map
 else ifeq ($(RELEASE),1.2)
 HANDOFF_LAYOUT    := $(GRADE_RELEASED)
 HANDOFF_CHAIN_MAP := $(BUILD)/scan_stitch/chains.map
 else
-$(error RELEASE is '$(RELEASE)': the packages are those of releases 1.3 and 1.2)
+$(error RELEASE is '$(RELEASE)': the packages are those of releases 1.4, 1.3 and 1.2)
 endif
 HANDOFF_RELEASE := $(RELEASE)

@@ -86,6 +86,8 @@ set cell_area 0.0
 set macro_area 0.0
 set cells 0
 set fillers 0
+set spare_cells 0
+set spare_area 0.0
 set flavours [dict create R 0 L 0 SL 0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -100,6 +102,10 @@ foreach inst [$block getInsts] {
     continue
   }
   set cell_area [expr {$cell_area + $area}]
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_cells
+    set spare_area [expr {$spare_area + $area}]
+  }
 
   # Taps count in the area, not in the threshold mix
   if {$type eq "CORE_WELLTAP"} {
@@ -116,6 +122,7 @@ foreach inst [$block getInsts] {
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 puts [format "figure utilization %.4f cells %.1f um2 macros %.1f um2 core %.1f um2 (%d fill cells left out)" \
   $utilization $cell_area $macro_area $core_area $fillers]
+puts [format "figure spare_cells %d of %.1f um2, in the cells above" $spare_cells $spare_area]
 check [expr {abs($utilization - $utilization_target) <= $utilization_band}] utilization \
   [format "%.1f%% of the core, target %.0f%% +- %.0f points" [expr {100 * $utilization}] \
     [expr {100 * $utilization_target}] [expr {100 * $utilization_band}]]
@@ -161,9 +168,16 @@ proc scan_loads {net} {
   return $found
 }
 
+# Spare flops stand outside the chains until a fix joins one
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } else {
     incr scan_flops
   }
 }
@@ -213,6 +227,7 @@ for {set index 0} {$index < $chains_expected} {incr index} {
 puts "figure chains [llength $lengths] lengths [lsort -integer -unique $lengths]"
 check [expr {[llength $lengths] == $chains_expected}] chains "[llength $lengths] whole chains, target $chains_expected"
 check [expr {$chained == $scan_flops}] chains "$chained of $scan_flops scan flops on a chain"
+puts "figure spare_flops $spare_flops off the chains"
 if {[llength $lengths] > 0} {
   set shortest [tcl::mathfunc::min {*}$lengths]
   set longest [tcl::mathfunc::max {*}$lengths]
