@@ -191,25 +191,29 @@ endef
 
 # The 900 MHz grade: release 1.0, then the hold-cell ECO on its routed layout
 # (eco/hold.mk), which is release 1.1; once that layout stands, its sign-off
-# and the pause ECO on it (eco/pause.mk) run side by side
+# and the pause ECO on it (eco/pause.mk) run side by side, and the pause ECO's
+# lane runs the spare cells (eco/spare.mk) beside its own sign-off
 signoff-900: signoff-layout
 	$(MAKE) --no-print-directory hold-eco
 	$(call side_by_side,signoff-eco,signoff-pause-900,signoff-pause-900)
 
 # The 1 GHz grade, in its own folders: release 1.2's layout, then its sign-off
-# and the pause ECO on it side by side
+# and the pause ECO on it side by side, the spare cells beside the pause ECO's
+# sign-off
 signoff-1g:
 	$(MAKE) --no-print-directory GRADE=1g final views
 	$(call side_by_side,GRADE=1g signoff-layout SIGNOFF_CORES=$(SIGNOFF_CORES_1G),signoff-pause-1g,signoff-pause-1g)
 
 # Both grades. Release 1.0's routed layout comes first, since the 1 GHz
 # grade's frozen check starts from it; then the grades run side by side, the
-# 1 GHz grade's output in build/signoff-1g.log. Up to four sign-offs run at
-# once, so each takes fewer cores: 6 for releases 1.0 and 1.1, 4 for the rest.
+# 1 GHz grade's output in build/signoff-1g.log. Up to six sign-offs run at
+# once, so each takes fewer cores: 6 for releases 1.0 and 1.1, 4 for the 1 GHz
+# grade's release 1.2, and 3 for each pause and spare layout.
 SIGNOFF_CORES       := 6
 SIGNOFF_CORES_1G    := 4
-PAUSE_SIGNOFF_CORES := 4
-export PAUSE_SIGNOFF_CORES
+PAUSE_SIGNOFF_CORES := 3
+SPARE_SIGNOFF_CORES := 3
+export PAUSE_SIGNOFF_CORES SPARE_SIGNOFF_CORES
 signoff:
 	$(MAKE) --no-print-directory final
 	$(call side_by_side,signoff-900,signoff-1g,signoff-1g)
