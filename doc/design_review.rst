@@ -14,7 +14,9 @@ them was checked against the first version of the plan and found to hold, so eac
 models of the protocol, run before the fence and replay RTL was trusted, found four more faults of the plan, M1 to
 M4, whose fixes changed the architecture and were worked through in the same way. The descriptor pause of release 1.3
 was reviewed against the requirements, the plan and the released interface specification and RTL, and gave five
-findings, T1 to T5, whose fixes are in the specification's sections 4.1 and 4.2.
+findings, T1 to T5, whose fixes are in the specification's sections 4.1 and 4.2. The spare cells of release 1.4
+were reviewed in the same way against the requirements and the plan's section on them, and gave five findings, U1
+to U5, whose fixes are in the plan's section 19.
 
 The findings are listed below with the fix now in the plan and the Ajuga-PME interface specification (cited by
 section), or the reason for none, and the test or run that covers each one. The testbench runs are named by their
@@ -221,6 +223,56 @@ covering test or run has passed, and the status names the run that closed it.
      - reset_sequence
      - closed: passes on the patched RTL (run R25) and on both ECO layouts' routed netlists
        (``make pause-bench-netlist``)
+   * - U1
+     - Every spare input is tied and every output open, so none of the 700 or so spare cells reaches a register,
+       macro or port, against the rule that every cell serves the function. No sign-off check flags it, since
+       constant outputs are looked for at ports only.
+     - high
+     - A decision, not a logic change. A block that is taped out needs spare cells so that a later fix changes no
+       base layer, and the block's next change is planned as a metal-only ECO on this base. The spares serve later
+       fixes, are not part of the design's size and are counted apart in every figure. Releases 1.0 to 1.3 keep no
+       spare cell (plan, section 19).
+     - the plan's statement and the README's counts, design cells and spare cells apart; the metal-only ECO that
+       follows, which must use them
+     - open until that ECO
+   * - U2
+     - A regular grid of 25 to 35 clusters cannot bring the middle of a copy-buffer pin channel, about 19 um from
+       the nearest open row, within 25 um of a cluster. No square or staggered grid of 35 clusters or fewer reached
+       it, and the fewest that did was 53.
+     - medium
+     - Cluster places derived from the floorplan by query: one at each end of every macro channel and a staggered
+       grid over the open rows, 51 clusters and 714 cells in either grade (plan, section 19.2).
+     - the project's own spare check of the largest distance from a site to a cluster, whose fault case leaves out
+       one channel-end cluster and must fail
+     - closed: 23.98 um and 24.16 um on the two grades' layouts, and the fault case fails (run R29)
+   * - U3
+     - The frozen check compares only cells with signal pins, so fill never shows as a change, and an ``except``
+       name that matches no change fails the check. A goal on cells removed that counted fill would also always
+       read 0.
+     - medium
+     - ``except`` names only the spare flops, the clock tree's new sinks, and the goal on cells removed is none
+       (plan, section 19.5).
+     - the frozen check of ``pme-spare`` and ``pme-1g-spare``; the check of the committed list against the spare
+       stage's changes, with a name dropped and one added as fault cases
+     - closed: frozen passes on both grades (run R29)
+   * - U4
+     - The spare flop was to be the scan twin and also the kit's smallest cell not on the don't-use list, which
+       holds ``SDF*``. A script that follows both finds no flop, or places ``DFFHQNx1``, which has no scan pins, so
+       a later fix's register could not join a chain without a base-layer change.
+     - medium
+     - The spare flop is ``SDFHx1`` in the design's flavour, named by the spare stage as the scan swap's cell, which
+       the don't-use list keeps out of synthesis only (plan, section 19.1).
+     - the project's own spare check of the count by kind and cluster, which fails on any other flop cell
+       (fault case: one spare flop made a ``DFFHQNx1``)
+     - closed: 102 ``SDFHx1`` on each grade, and the fault case fails (run R29)
+   * - U5
+     - The mix gave 14 or 15 cells a cluster (an XOR2 or an XNOR2), while the count of 400 to 560 cells for 25 to 35
+       clusters assumed 16, so the goal on cells added would have been off by 25 to 70.
+     - low
+     - One XOR2 a cluster, 14 cells each, and the count, area and goal on cells added derived from the places
+       that the floorplan gives: 51 clusters, 714 cells (plan, sections 19.1, 19.4 and 19.5).
+     - the plan's table of places and counts against the sign-off's cells added
+     - closed: cells_added 714 on both grades (run R29)
    * - T2
      - While the pause is in effect ``desc_ready`` stays high. The driver reads ``DESC_COUNT`` as N, one more
        descriptor is pushed, and the reset discards N + 1 descriptors, of which only N are submitted again.

@@ -43,6 +43,7 @@ area is that of cells, taps and macros without fill.
    R26    87c7c2e     2 ECO sign-offs      +63.1     0          +5.0      none      pass        13,265
    R27    9d8b3ba     clean run, stopped   +34.3     0          +9.0      none      pass        13,464
    R28    21ff4fa     5 sign-offs, PASS    +63.1     0          +5.0      none      pass        13,265
+   R29    52dd9dc     2 spare sign-offs    +62.8     0          +4.7      none      pass        13,357
    =====  ==========  ===================  ========  =========  ========  ========  ==========  =============
 
 \* before repair, by ideal clocks and fan-out wires. \** at 33 slots, with macros, as synthesized.
@@ -67,7 +68,10 @@ R25's and R26's rows are the 900 MHz grade's pause ECO; both runs also signed of
 ``pme-1g-pause`` (its row, at 1.000 ns) before it was stopped with ``pme-eco`` and ``pme-pause`` still running; it
 is repeated whole for the release. R28, that repetition on 21ff4fa, gave SIGNOFF PASS for all five
 configurations in 124 minutes and is release 1.3's run; its row is the 900 MHz grade's pause layout, and the 1 GHz
-grade's gave +34.3 ps at 1.000 ns and +9.0 ps, as in R25 to R27.
+grade's gave +34.3 ps at 1.000 ns and +9.0 ps, as in R25 to R27. R29's row is the 900 MHz grade's spare layout,
+on R28's build with one line of the edit that counted fill in the flavour vote not yet fixed (the layouts came out
+byte for byte the same after the fix); the 1 GHz grade's gave +33.7 ps at 1.000 ns, +9.1 ps and 13,556 um2. Its
+first sign-offs failed only ``record``, for want of rows, and passed when run again with ``--record``.
 
 The records are listed below.
 
@@ -123,6 +127,9 @@ The records are listed below.
    R28    ``r28_release.rst``           release 1.3: a clean checkout of 21ff4fa gives SIGNOFF PASS for all
                                         five configurations in one ``make signoff``, with every routed file
                                         byte for byte R22's or R26's, and both grades' packages build
+   R29    ``r29_spare_trial.rst``       the spare stage on both grades' release 1.3 layouts: 51 clusters of 14
+                                        cells, every check but ``record`` passed, then both sign-offs again
+                                        with ``--record`` for the rows of ``pme-spare`` and ``pme-1g-spare``
    =====  ============================  ====================================================================
 
 R02 ran from a copy of the synthesized netlist of 32 slots with a constraints file that differed from the committed

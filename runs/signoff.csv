@@ -50,6 +50,23 @@ pme-1g-pause,setup_slack_ns,0.034255
 pme-1g-pause,synth_cells,50372
 pme-1g-pause,timed_endpoints,74427
 pme-1g-pause,wire_length_um,519914
+pme-1g-spare,bench_bist_cycles,5124
+pme-1g-spare,bench_miss_latency,3
+pme-1g-spare,bench_page_cycles,1044
+pme-1g-spare,bench_replay_latency,4
+pme-1g-spare,cell_area_um2,8780.47
+pme-1g-spare,core_area_um2,24203.6
+pme-1g-spare,die_area_um2,24945.4
+pme-1g-spare,excepted_endpoints,12
+pme-1g-spare,exceptions,11
+pme-1g-spare,hold_slack_ns,0.009114
+pme-1g-spare,max_delays_ns,0.57
+pme-1g-spare,period_ns,1
+pme-1g-spare,power_mw,133.769
+pme-1g-spare,setup_slack_ns,0.033664
+pme-1g-spare,synth_cells,50372
+pme-1g-spare,timed_endpoints,74427
+pme-1g-spare,wire_length_um,520642
 pme-eco,bench_bist_cycles,5124
 pme-eco,bench_miss_latency,3
 pme-eco,bench_page_cycles,1044
@@ -85,3 +102,20 @@ pme-pause,setup_slack_ns,0.06312
 pme-pause,synth_cells,50012
 pme-pause,timed_endpoints,74427
 pme-pause,wire_length_um,524141
+pme-spare,bench_bist_cycles,5124
+pme-spare,bench_miss_latency,3
+pme-spare,bench_page_cycles,1044
+pme-spare,bench_replay_latency,4
+pme-spare,cell_area_um2,8581.5
+pme-spare,core_area_um2,24203.6
+pme-spare,die_area_um2,24945.4
+pme-spare,excepted_endpoints,12
+pme-spare,exceptions,11
+pme-spare,hold_slack_ns,0.004723
+pme-spare,max_delays_ns,0.636
+pme-spare,period_ns,1.111
+pme-spare,power_mw,120.216
+pme-spare,setup_slack_ns,0.062793
+pme-spare,synth_cells,50012
+pme-spare,timed_endpoints,74427
+pme-spare,wire_length_um,524856
