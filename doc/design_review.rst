@@ -234,7 +234,8 @@ covering test or run has passed, and the status names the run that closed it.
        spare cell (plan, section 19).
      - the plan's statement and the README's counts, design cells and spare cells apart; the metal-only ECO that
        follows, which must use them
-     - open until that ECO
+     - closed as a decision: the plan and the README count the 714 spare cells apart (run R29); their use rests
+       on the next change, which has not been made
    * - U2
      - A regular grid of 25 to 35 clusters cannot bring the middle of a copy-buffer pin channel, about 19 um from
        the nearest open row, within 25 um of a cluster. No square or staggered grid of 35 clusters or fewer reached

@@ -26,6 +26,10 @@ layouts of release 1.2, and keeps their outline, pins, pin order, clock tree and
 checkout of it signed off all five layouts of releases 1.0 to 1.3 and built both grades' packages of release 1.3
 (run R28). Its figures that differ from release 1.2's are given in section 13.4.
 
+Release 1.4 puts 51 clusters of spare cells into both grades' release 1.3 layouts, so that a later functional fix
+can be made on the metal and via layers alone, and keeps their function, outline, pins, pin order, placement,
+clock tree and power grid (section 14).
+
 The 900 MHz grade is release 1.1, whose layout is release 1.0's with a hold-cell ECO. The ECO took out 1,460 hold
 cells and put 237 of the kit's delay cells (``HB1xp67`` to ``HB4xp67``) in place of chains of them, and left the
 logic, the clock tree, the placement of every other cell, the power grid, the pins and the outline as they were.
@@ -634,3 +638,78 @@ The four new flops are in the chain order file ``scan_chains.txt`` of each packa
 The worst hold of the 900 MHz grade is still at the input ``desc_data[67]`` into the descriptor queue's write
 register, 0.3 ps thinner than in release 1.2, so the margin for a chip's flat timing of section 11 is thinner by
 as much.
+
+14 Release 1.4: spare cells
+===========================
+
+Release 1.4 puts 51 clusters of spare cells into the routed layout of release 1.3 of each grade, so that a later
+functional fix can be made on the metal and via layers alone (plan, section 19). The function, the ports, the
+registers, the chains and every timing view's arcs are those of release 1.3. No released cell moved or went, and
+the outline, pins, pin order, clock tree and power grid are unchanged. The spare cells are not part of the design's
+size and are counted apart in every figure below.
+
+14.1 The spare cells
+--------------------
+
+Every cluster holds the 14 cells listed below, all in RVT, the flavour of most of the design's cells. The 51
+clusters hold 714 cells, 91.5 um2 in all. Each instance is named ``spare_NN_MEMBER``, with ``NN`` the cluster's
+number from 00 to 50 and ``MEMBER`` as listed, so that ``spare_07_nand1`` is the second NAND2 of cluster 7.
+
+.. table:: Members of a cluster
+
+   ==============  =============================  ================================================
+   Member          Cell                           Inputs
+   ==============  =============================  ================================================
+   flop0, flop1    ``SDFHx1_ASAP7_75t_R``         ``D``, ``SI``, ``SE`` tied low; ``CLK`` on a leaf
+   inv0, inv1      ``INVx1_ASAP7_75t_R``          tied low
+   nand0, nand1    ``NAND2x1_ASAP7_75t_R``        tied high
+   nor0, nor1      ``NOR2x1_ASAP7_75t_R``         tied low
+   aoi             ``AOI22x1_ASAP7_75t_R``        tied high
+   oai             ``OAI22x1_ASAP7_75t_R``        tied low
+   xor             ``XOR2x1_ASAP7_75t_R``         tied low
+   buf             ``BUFx2_ASAP7_75t_R``          tied low
+   tiehi, tielo    ``TIEHIx1``, ``TIELOx1``       drive the nets ``spare_NN_one`` and ``spare_NN_zero``
+   ==============  =============================  ================================================
+
+Every spare output is open. The clusters stand at both ends of every macro channel, just outside the macro band,
+and on a staggered grid over the open rows, so that every standard-cell site lies within 25 um, along x plus along
+y, of a cluster's centre: at most 23.98 um in the 900 MHz grade and 24.16 um in the 1 GHz grade (run R29). The
+picture ``runs/pme_spare_clusters.png`` marks them over the core (``make picture-spare``; the 1 GHz grade's is
+``runs/pme_1g_spare_clusters.png``).
+
+Each spare flop takes ``core_clk`` from the leaf of the clock tree nearest to it. The 102 flops load 56 of the 219 leaves in
+the 900 MHz grade and 62 of the 221 in the 1 GHz grade, up to four flops a leaf, with 45.7 fF of clock pins and
+1.6 to 1.7 um of wire a flop on average (22.4 um at most, at the south-east corner). The leaves' arrival moved by at most 2.6 ps at SS
+and 1.8 ps at FF. The spare flops stand in no scan chain, so the chain order file is release 1.3's.
+
+14.2 A metal-only change
+------------------------
+
+A functional fix on this base keeps every cell and every base layer and changes only the metal and via layers. The
+gates of the fix are taken from the clusters beside the logic that it changes: a spare input is cut from its tie
+net and joined to the fix's net, and a spare output is joined to the net that it drives. A NAND2 or NOR2 with one
+input left on its tie serves as an inverter, and an AOI22 or OAI22 with a pair held at its tie as a NAND2 or NOR2
+(plan, section 19.1). A new register is a spare flop: its ``D`` is joined to the fix's logic, and it can join a
+chain by taking ``SI`` from the chain's flop before it and giving ``QN`` to the one after it, with ``SE`` on the
+scan enable, so that the chains stay within their 5%. The cluster's tie cells keep holding every spare input that
+the fix does not use. Each cluster holds enough for any one gate of the pause ECO of release 1.3; a full adder and
+the two largest AND-OR and OR-AND gates take a cell from a neighbouring cluster, at most about 50 um away.
+
+14.3 Packages
+-------------
+
+Each grade's package of release 1.4 is built from its spare layout by ``make handoff`` (900 MHz) and ``make
+GRADE=1g handoff`` (1 GHz), with a manifest that names release 1.4, the grade and the commit. Release 1.3's and
+release 1.2's packages are still built from the same checkout with ``RELEASE=1.3`` and ``RELEASE=1.2``.
+
+.. table:: Packages of release 1.4
+
+   =========  ===================  =============================  ==========================================
+   Bin        Grade                Layout                         Package
+   =========  ===================  =============================  ==========================================
+   slower     900 MHz              release 1.3's with spares      ``build/pme_spare/handoff/``
+   faster     1 GHz                release 1.3's with spares      ``build/pme_1g_spare/handoff/``
+   =========  ===================  =============================  ==========================================
+
+The netlist of the package holds the spare cells, and the GDS their layouts. The timing views and the LEF abstract
+have the same pins and arcs as release 1.3's.
