@@ -170,7 +170,7 @@ SIGNOFF_CONFIG ?= $(GRADE_CONFIG)
 PROJECT_CHECKS ?= check_floorplan check_floorplan_fault own-checks own-checks-faults \
                   check-lef check-lef-fault sdc-check sdc-check-fault
 
-.PHONY: signoff-layout signoff-900 signoff-1g
+.PHONY: signoff-layout signoff-900 signoff-900-eco signoff-1g
 
 # One grade's layout, views and own checks, then its sign-off run
 signoff-layout: final views $(PROJECT_CHECKS)
@@ -193,7 +193,9 @@ endef
 # (eco/hold.mk), which is release 1.1; once that layout stands, its sign-off
 # and the pause ECO on it (eco/pause.mk) run side by side, and the pause ECO's
 # lane runs the spare cells (eco/spare.mk) beside its own sign-off
-signoff-900: signoff-layout
+signoff-900: signoff-layout signoff-900-eco
+
+signoff-900-eco:
 	$(MAKE) --no-print-directory hold-eco
 	$(call side_by_side,signoff-eco,signoff-pause-900,signoff-pause-900)
 
@@ -204,19 +206,23 @@ signoff-1g:
 	$(MAKE) --no-print-directory GRADE=1g final views
 	$(call side_by_side,GRADE=1g signoff-layout SIGNOFF_CORES=$(SIGNOFF_CORES_1G),signoff-pause-1g,signoff-pause-1g)
 
-# Both grades. Release 1.0's routed layout comes first, since the 1 GHz
-# grade's frozen check starts from it; then the grades run side by side, the
-# 1 GHz grade's output in build/signoff-1g.log. Up to six sign-offs run at
-# once, so each takes fewer cores: 6 for releases 1.0 and 1.1, 4 for the 1 GHz
-# grade's release 1.2, and 3 for each pause and spare layout.
+# Both grades, in two rounds of at most four sign-offs, since each can take
+# up to 8 GB and six at once ran the machine out of memory (run R30). Release
+# 1.0's routed layout comes first, since the 1 GHz grade's frozen check starts
+# from it. Then release 1.0's sign-off (6 cores) runs beside the whole 1 GHz
+# grade, whose three sign-offs take 3 cores each, with output in
+# build/signoff-1g.log; then the 900 MHz grade's three ECO layouts are signed
+# off side by side, release 1.1's on 6 cores and the pause and spare layouts'
+# on 4 each.
 SIGNOFF_CORES       := 6
-SIGNOFF_CORES_1G    := 4
+SIGNOFF_CORES_1G    := 3
 PAUSE_SIGNOFF_CORES := 3
 SPARE_SIGNOFF_CORES := 3
 export PAUSE_SIGNOFF_CORES SPARE_SIGNOFF_CORES
 signoff:
 	$(MAKE) --no-print-directory final
-	$(call side_by_side,signoff-900,signoff-1g,signoff-1g)
+	$(call side_by_side,signoff-layout,signoff-1g,signoff-1g)
+	$(MAKE) --no-print-directory signoff-900-eco PAUSE_SIGNOFF_CORES=4 SPARE_SIGNOFF_CORES=4
 
 # ----------------------------------------------------------------------------
 # Continuous integration: bench, coverage and mutants on the RTL, the flow to
