@@ -44,6 +44,7 @@ area is that of cells, taps and macros without fill.
    R27    9d8b3ba     clean run, stopped   +34.3     0          +9.0      none      pass        13,464
    R28    21ff4fa     5 sign-offs, PASS    +63.1     0          +5.0      none      pass        13,265
    R29    52dd9dc     2 spare sign-offs    +62.8     0          +4.7      none      pass        13,357
+   R30    fd20e7b     clean run, stopped   +67.2     0          +5.1      none      pass        13,359
    =====  ==========  ===================  ========  =========  ========  ========  ==========  =============
 
 \* before repair, by ideal clocks and fan-out wires. \** at 33 slots, with macros, as synthesized.
@@ -71,7 +72,9 @@ configurations in 124 minutes and is release 1.3's run; its row is the 900 MHz g
 grade's gave +34.3 ps at 1.000 ns and +9.0 ps, as in R25 to R27. R29's row is the 900 MHz grade's spare layout,
 on R28's build with one line of the edit that counted fill in the flavour vote not yet fixed (the layouts came out
 byte for byte the same after the fix); the 1 GHz grade's gave +33.7 ps at 1.000 ns, +9.1 ps and 13,556 um2. Its
-first sign-offs failed only ``record``, for want of rows, and passed when run again with ``--record``.
+first sign-offs failed only ``record``, for want of rows, and passed when run again with ``--record``. R30's row is
+release 1.0's layout, the first of its two sign-offs to end; ``pme-1g`` gave +33.9 ps at 1.000 ns and +9.2 ps as
+before.
 
 The records are listed below.
 
@@ -130,6 +133,9 @@ The records are listed below.
    R29    ``r29_spare_trial.rst``       the spare stage on both grades' release 1.3 layouts: 51 clusters of 14
                                         cells, every check but ``record`` passed, then both sign-offs again
                                         with ``--record`` for the rows of ``pme-spare`` and ``pme-1g-spare``
+   R30    ``r30_out_of_memory.rst``     a clean ``make signoff`` of all seven: ``pme`` and ``pme-1g`` passed,
+                                        then with five sign-offs at once one ran out of memory, so the run
+                                        was stopped and ``make signoff`` now runs at most four at once
    =====  ============================  ====================================================================
 
 R02 ran from a copy of the synthesized netlist of 32 slots with a constraints file that differed from the committed
