@@ -53,6 +53,25 @@ def trace_back(netlist, net, start):
         net = netlist.net_of(instance, inputs[0])
 
 
+def tie_of(netlist, net):
+    """Tie cell that drives a net, or None."""
+    source = netlist.driver.get(net)
+    if source is None or source[0] != "instance":
+        return None
+    cell = netlist.cell_of(source[1])
+    return cell.name if cell.name.startswith(("TIEHI", "TIELO")) else None
+
+
+def check_spares(netlist, spares):
+    """Spare scan flops join no chain: SE must be tied low and SI tied."""
+    for flop in sorted(spares):
+        enable = tie_of(netlist, netlist.net_of(flop, "SE"))
+        if enable is None or not enable.startswith("TIELO"):
+            raise ChainError(f"SE of spare flop {flop} is {'on ' + enable if enable else 'not tied'}, not tied low")
+        if tie_of(netlist, netlist.net_of(flop, "SI")) is None:
+            raise ChainError(f"SI of spare flop {flop} is not tied")
+
+
 def read_stitch_map(path):
     chains = {}
     chain = None
@@ -88,6 +107,7 @@ def main():
     parser.add_argument("--stitch-map", required=True, help="chain map written at scan stitching")
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--tolerance", type=float, required=True)
+    parser.add_argument("--spare-prefix", help="scan flops whose names start so are spare cells, on no chain")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -96,6 +116,11 @@ def main():
         stitched = read_stitch_map(args.stitch_map)
 
         scan_flops = {name for name, (cell, _) in netlist.instances.items() if is_scan_flop(netlist.cells[cell])}
+        # Spare flops are checked apart and left out of the chains; a chain
+        # that passes through one then breaks below, as a link of no chain
+        spares = {flop for flop in scan_flops if args.spare_prefix and flop.startswith(args.spare_prefix)}
+        check_spares(netlist, spares)
+        scan_flops -= spares
         scan_inputs = bus_bits(netlist, "scan_in")
         scan_outputs = bus_bits(netlist, "scan_out")
         if len(scan_inputs) != args.chains or sorted(scan_inputs) != sorted(scan_outputs):
@@ -168,12 +193,15 @@ def main():
                       f"output {'inverted' if inverted else 'true'}\n")
             for flop in flops:
                 out.write(f"{flop}\n")
+        if spares:
+            out.write(f"\n# {len(spares)} spare scan flops ({args.spare_prefix}*) are on no chain, with SE tied low "
+                      f"and SI tied\n")
     os.replace(temporary, args.out)
 
     for index, flops, inverted in chains:
         print(f"figure chain {index}: {len(flops)} flops, output {'inverted' if inverted else 'true'}")
     print(f"pass chain order: {len(chains)} chains, {len(placed)} scan flops, lengths {min(lengths)} to "
-          f"{max(lengths)}, the stitching map's order")
+          f"{max(lengths)}, the stitching map's order; {len(spares)} spare flops on no chain")
     return 0
 
 

@@ -50,6 +50,7 @@ RELEASE ?= 1.4
 ifeq ($(RELEASE),1.4)
 HANDOFF_LAYOUT    := $(SPARE_BUILD)
 HANDOFF_CHAIN_MAP := $(SPARE_BUILD)/scan_stitch/chains.map
+HANDOFF_SPARES    := spare_
 else ifeq ($(RELEASE),1.3)
 HANDOFF_LAYOUT    := $(PAUSE_BUILD)
 HANDOFF_CHAIN_MAP := $(PAUSE_BUILD)/scan_stitch/chains.map

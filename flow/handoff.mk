@@ -60,10 +60,30 @@ $(HANDOFF)/pme_%.sdc: handoff-sdc
 # ----------------------------------------------------------------------------
 # Scan chain order and BIST map, from the routed netlist
 # ----------------------------------------------------------------------------
-$(HANDOFF)/scan_chains.txt: $(HANDOFF_LAYOUT)/final/pme.v $(HANDOFF_CHAIN_MAP) flow/chain_order.py flow/netlist.py
+# Release 1.4's spare flops (HANDOFF_SPARES, their name prefix) stand on no
+# chain; the order file says so after the chains. The fault case ties one
+# spare flop's scan enable high, and the trace must then fail.
+chain_order = $(PYTHON) flow/chain_order.py --netlist $(1) --lef $(HANDOFF_LEFS) --stitch-map $(HANDOFF_CHAIN_MAP) \
+	--chains $(HANDOFF_CHAINS) --tolerance $(HANDOFF_TOLERANCE) $(if $(HANDOFF_SPARES),--spare-prefix $(HANDOFF_SPARES)) \
+	--out $(2)
+
+$(HANDOFF)/scan_chains.txt: $(HANDOFF_LAYOUT)/final/pme.v $(HANDOFF_CHAIN_MAP) flow/chain_order.py flow/netlist.py \
+		$(if $(HANDOFF_SPARES),tests/cases/chain_spare_enable.sed)
 	@mkdir -p $(@D)
-	$(PYTHON) flow/chain_order.py --netlist $< --lef $(HANDOFF_LEFS) --stitch-map $(HANDOFF_CHAIN_MAP) \
-		--chains $(HANDOFF_CHAINS) --tolerance $(HANDOFF_TOLERANCE) --out $@
+ifneq ($(HANDOFF_SPARES),)
+	@mkdir -p $(HANDOFF_LAYOUT)/chain_fault
+	sed -f tests/cases/chain_spare_enable.sed $< > $(HANDOFF_LAYOUT)/chain_fault/pme.v
+	@if cmp -s $< $(HANDOFF_LAYOUT)/chain_fault/pme.v; then echo "FAIL chain order fault: the case changes nothing"; exit 1; fi
+	@if $(call chain_order,$(HANDOFF_LAYOUT)/chain_fault/pme.v,$(HANDOFF_LAYOUT)/chain_fault/scan_chains.txt) \
+	    > $(HANDOFF_LAYOUT)/chain_fault/run.log 2>&1; then \
+	  echo "FAIL chain order fault: a spare flop with SE tied high passed"; exit 1; fi
+	@grep -q "^FAIL chain order: SE of spare flop spare_00_flop0 is on TIEHI" $(HANDOFF_LAYOUT)/chain_fault/run.log \
+	  || { echo "FAIL chain order fault: no finding"; cat $(HANDOFF_LAYOUT)/chain_fault/run.log; exit 1; }
+	@grep -h "^FAIL" $(HANDOFF_LAYOUT)/chain_fault/run.log
+	@echo "pass chain order fault: the trace failed on a spare flop with SE tied high, as it must"
+	@rm -f $(HANDOFF_LAYOUT)/chain_fault/pme.v
+endif
+	$(call chain_order,$<,$@)
 
 $(HANDOFF)/bist_map.csv: $(HANDOFF_LAYOUT)/final/pme.v $(HANDOFF_LAYOUT)/final/pme.def flow/bist_map.py flow/netlist.py
 	@mkdir -p $(@D)
