@@ -45,6 +45,8 @@ area is that of cells, taps and macros without fill.
    R28    21ff4fa     5 sign-offs, PASS    +63.1     0          +5.0      none      pass        13,265
    R29    52dd9dc     2 spare sign-offs    +62.8     0          +4.7      none      pass        13,357
    R30    fd20e7b     clean run, stopped   +67.2     0          +5.1      none      pass        13,359
+   R31    32a122d     clean run, cut off   not kept  not kept   not kept  not kept  not kept    not kept
+   R32    6f27fc1     7 sign-offs, PASS    +62.8     0          +4.7      none      pass        13,357
    =====  ==========  ===================  ========  =========  ========  ========  ==========  =============
 
 \* before repair, by ideal clocks and fan-out wires. \** at 33 slots, with macros, as synthesized.
@@ -74,7 +76,12 @@ on R28's build with one line of the edit that counted fill in the flavour vote n
 byte for byte the same after the fix); the 1 GHz grade's gave +33.7 ps at 1.000 ns, +9.1 ps and 13,556 um2. Its
 first sign-offs failed only ``record``, for want of rows, and passed when run again with ``--record``. R30's row is
 release 1.0's layout, the first of its two sign-offs to end; ``pme-1g`` gave +33.9 ps at 1.000 ns and +9.2 ps as
-before.
+before. R31, a clean ``make signoff`` of 32a122d, was cut off when its machine was shut down, and its build folder
+and logs were lost with the machine, so it decided nothing and has no record. R32, the same run on 6f27fc1 (whose
+build files are those of 32a122d) on a new machine, gave SIGNOFF PASS for all seven configurations, but release
+1.4's ``make handoff`` then stopped at the spare flops, which the chain order trace took for chain members; its row
+is the 900 MHz grade's spare layout, and the 1 GHz grade's gave +33.7 ps at 1.000 ns, +9.1 ps and 13,556 um2, as
+in R29.
 
 The records are listed below.
 
@@ -136,6 +143,9 @@ The records are listed below.
    R30    ``r30_out_of_memory.rst``     a clean ``make signoff`` of all seven: ``pme`` and ``pme-1g`` passed,
                                         then with five sign-offs at once one ran out of memory, so the run
                                         was stopped and ``make signoff`` now runs at most four at once
+   R32    ``r32_seven_signoffs.rst``    a clean checkout of 6f27fc1 gives SIGNOFF PASS for all seven
+                                        configurations, with the routed files of releases 1.0 to 1.3 byte
+                                        for byte R28's; the hand-off's chain trace must leave spare flops out
    =====  ============================  ====================================================================
 
 R02 ran from a copy of the synthesized netlist of 32 slots with a constraints file that differed from the committed
