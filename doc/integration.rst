@@ -680,7 +680,8 @@ picture ``runs/pme_spare_clusters.png`` marks them over the core (``make picture
 Each spare flop takes ``core_clk`` from the leaf of the clock tree nearest to it. The 102 flops load 56 of the 219 leaves in
 the 900 MHz grade and 62 of the 221 in the 1 GHz grade, up to four flops a leaf, with 45.7 fF of clock pins and
 1.6 to 1.7 um of wire a flop on average (22.4 um at most, at the south-east corner). The leaves' arrival moved by at most 2.6 ps at SS
-and 1.8 ps at FF. The spare flops stand in no scan chain, so the chain order file is release 1.3's.
+and 1.8 ps at FF. The spare flops stand in no scan chain, so the chain order file
+lists release 1.3's chains flop for flop, and after them the count of spare flops, which are on none.
 
 14.2 A metal-only change
 ------------------------
@@ -713,3 +714,30 @@ release 1.2's packages are still built from the same checkout with ``RELEASE=1.3
 
 The netlist of the package holds the spare cells, and the GDS their layouts. The timing views and the LEF abstract
 have the same pins and arcs as release 1.3's.
+
+14.4 Figures of release 1.4
+---------------------------
+
+The figures below are those of the sign-off of each grade's release 1.4 layout in run R33, beside those of its
+release 1.3 layout in the same run. The spare cells' area and leakage are counted in the sign-off's figures and
+shown apart here. Every other figure of sections 1 to 13 stays as given there.
+
+.. table:: Release 1.4 against release 1.3, run R33
+
+   ================================  ============  ============  ============  ============
+   Figure                            900 MHz, 1.3  900 MHz, 1.4  1 GHz, 1.3    1 GHz, 1.4
+   ================================  ============  ============  ============  ============
+   Worst setup at SS                 +63.1 ps      +62.8 ps      +34.3 ps      +33.7 ps
+   Worst hold at FF                  +5.0 ps       +4.7 ps       +9.0 ps       +9.1 ps
+   Cell area, with the spares        8,490.0 um2   8,581.5 um2   8,689.0 um2   8,780.5 um2
+   Utilization                       55.4%         55.7%         56.2%         56.6%
+   Workload power at SS              120.11 mW     120.22 mW     133.65 mW     133.77 mW
+   Leakage at SS                     2.085 mW      2.086 mW      2.124 mW      2.125 mW
+   Clock skew at SS                  16.6 ps       16.6 ps       21.0 ps       21.2 ps
+   Static IR drop, VDD               1.79%         1.79%         1.99%         1.99%
+   Registers, spare flops            11,162, none  11,162, 102   11,162, none  11,162, 102
+   ================================  ============  ============  ============  ============
+
+The worst hold of the 900 MHz grade is still at the input ``desc_data[67]`` into the descriptor queue's write
+register, 0.3 ps thinner than in release 1.3, so the margin for a chip's flat timing of section 11 is thinner
+by as much.

@@ -47,6 +47,7 @@ area is that of cells, taps and macros without fill.
    R30    fd20e7b     clean run, stopped   +67.2     0          +5.1      none      pass        13,359
    R31    32a122d     clean run, cut off   not kept  not kept   not kept  not kept  not kept    not kept
    R32    6f27fc1     7 sign-offs, PASS    +62.8     0          +4.7      none      pass        13,357
+   R33    58f9a46     7 sign-offs, PASS    +62.8     0          +4.7      none      pass        13,357
    =====  ==========  ===================  ========  =========  ========  ========  ==========  =============
 
 \* before repair, by ideal clocks and fan-out wires. \** at 33 slots, with macros, as synthesized.
@@ -81,7 +82,8 @@ and logs were lost with the machine, so it decided nothing and has no record. R3
 build files are those of 32a122d) on a new machine, gave SIGNOFF PASS for all seven configurations, but release
 1.4's ``make handoff`` then stopped at the spare flops, which the chain order trace took for chain members; its row
 is the 900 MHz grade's spare layout, and the 1 GHz grade's gave +33.7 ps at 1.000 ns, +9.1 ps and 13,556 um2, as
-in R29.
+in R29. R33, a clean ``make signoff`` of the fix, 58f9a46, is release 1.4's run; its row is again the 900 MHz
+grade's spare layout.
 
 The records are listed below.
 
@@ -146,6 +148,9 @@ The records are listed below.
    R32    ``r32_seven_signoffs.rst``    a clean checkout of 6f27fc1 gives SIGNOFF PASS for all seven
                                         configurations, with the routed files of releases 1.0 to 1.3 byte
                                         for byte R28's; the hand-off's chain trace must leave spare flops out
+   R33    ``r33_release.rst``           release 1.4: the same from a clean checkout of the fix, 58f9a46, with
+                                        every routed file byte for byte R32's, and both grades' packages of
+                                        release 1.4 build
    =====  ============================  ====================================================================
 
 R02 ran from a copy of the synthesized netlist of 32 slots with a constraints file that differed from the committed
