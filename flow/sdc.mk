@@ -29,9 +29,11 @@ SDC_NETLIST := $(abspath $(BUILD)/final/pme.v $(BUILD)/final/pme.spef)
 # ----------------------------------------------------------------------------
 # Constraints as written by the layout session, then with sections and reasons
 # ----------------------------------------------------------------------------
-$(SDC_DIR)/work/%/raw.sdc: flow/sdc_write.tcl $(COMMON) $(CONSTRAINTS) $(SDC_ROUTED)
+# A release whose mode file differs from the grade's names it in SDC_MODE_<mode>
+$(SDC_DIR)/work/%/raw.sdc: flow/sdc_write.tcl $(COMMON) $(CONSTRAINTS) $$(SDC_MODE_$$*) $(SDC_ROUTED)
 	@mkdir -p $(@D)
-	MODE=$* BUILD_DIR=$(BUILD) $(PNR) $(PNR_FLAGS) flow/sdc_write.tcl > $(@D)/write.log 2>&1 || { tail -5 $(@D)/write.log; exit 1; }
+	MODE=$* BUILD_DIR=$(BUILD) $(if $(SDC_MODE_$*),MODE_SDC=$(SDC_MODE_$*) SDC_WORK=$(@D)) \
+		$(PNR) $(PNR_FLAGS) flow/sdc_write.tcl > $(@D)/write.log 2>&1 || { tail -5 $(@D)/write.log; exit 1; }
 
 $(SDC_DIR)/pme_%.sdc: $(SDC_DIR)/work/%/raw.sdc flow/sdc_compose.tcl
 	$(TCLSH) flow/sdc_compose.tcl $* $(SDC_DIR)/work/$* $@
@@ -152,7 +154,7 @@ sdc-fault-gate: $(SDC_DIR)/pme_shift.sdc tests/cases/sdc_gate_test_held.sed flow
 # behind the gate
 sdc-fault-gate-pin: tests/cases/sdc_gate_pin_held.sed flow/sdc_write.tcl $(COMMON) $(CONSTRAINTS) $(SDC_ROUTED)
 	@rm -rf $(SDC_FAULT_DIR)/gate_pin
-	$(call sdc_patch,tests/cases/sdc_gate_pin_held.sed,$(CONSTRAINTS_DIR)/shift.sdc,$(SDC_FAULT_DIR)/gate_pin/shift.sdc)
+	$(call sdc_patch,tests/cases/sdc_gate_pin_held.sed,$(or $(SDC_MODE_shift),$(CONSTRAINTS_DIR)/shift.sdc),$(SDC_FAULT_DIR)/gate_pin/shift.sdc)
 	$(call sdc_expect_failure,$(SDC_FAULT_DIR)/gate_pin/write.log,\
 	  MODE=shift BUILD_DIR=$(BUILD) MODE_SDC=$(SDC_FAULT_DIR)/gate_pin/shift.sdc SDC_WORK=$(SDC_FAULT_DIR)/gate_pin/work \
 	  $(PNR) $(PNR_FLAGS) flow/sdc_write.tcl,^FLOW-ERROR: clock gate pin .*/ENA stays at 1)
