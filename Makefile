@@ -63,7 +63,7 @@ $(BUILD)/%/inputs.sha: $$($$*_INPUTS) $(COMMON) FORCE
 	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(BUILD)/%/pme.odb: $(BUILD)/%/inputs.sha
-	$(PNR) $(PNR_FLAGS) flow/$*.tcl > $(BUILD)/$*/run.log 2>&1 || { tail -5 $(BUILD)/$*/run.log; exit 1; }
+	BUILD_DIR=$(BUILD) $(PNR) $(PNR_FLAGS) flow/$*.tcl > $(BUILD)/$*/run.log 2>&1 || { tail -5 $(BUILD)/$*/run.log; exit 1; }
 
 $(BUILD)/scan_swap/scan_swap.rpt: $(BUILD)/scan_swap/pme.odb ;
 
@@ -83,7 +83,7 @@ $(BUILD)/final/pme.def $(BUILD)/final/pme.v $(BUILD)/final/pme.spef: $(BUILD)/fi
 MODES := func bist shift
 
 $(BUILD)/place/timing_%.rpt: $(BUILD)/place_detail/pme.odb
-	MODE=$* $(PNR) $(PNR_FLAGS) flow/timing.tcl > $(BUILD)/place/timing_$*.log 2>&1 || { tail -5 $(BUILD)/place/timing_$*.log; exit 1; }
+	BUILD_DIR=$(BUILD) MODE=$* $(PNR) $(PNR_FLAGS) flow/timing.tcl > $(BUILD)/place/timing_$*.log 2>&1 || { tail -5 $(BUILD)/place/timing_$*.log; exit 1; }
 
 timing: $(foreach mode,$(MODES),$(BUILD)/place/timing_$(mode).rpt)
 
@@ -129,7 +129,7 @@ check_floorplan_fault: $(BUILD)/place/pme.def
 # Routed timing by corner, each in a session of its own
 # ----------------------------------------------------------------------------
 $(BUILD)/final/slack_%.rpt: $(BUILD)/final/pme.odb $(BUILD)/final/pme.spef flow/final_timing.tcl $(COMMON) $(CONSTRAINTS)
-	CORNER=$* $(PNR) $(PNR_FLAGS) flow/final_timing.tcl > $(BUILD)/final/timing_$*.log 2>&1 || { tail -5 $(BUILD)/final/timing_$*.log; exit 1; }
+	BUILD_DIR=$(BUILD) CORNER=$* $(PNR) $(PNR_FLAGS) flow/final_timing.tcl > $(BUILD)/final/timing_$*.log 2>&1 || { tail -5 $(BUILD)/final/timing_$*.log; exit 1; }
 
 final: $(foreach corner,$(CORNERS),$(BUILD)/final/slack_$(corner).rpt) $(BUILD)/final/pme.gds
 
@@ -150,7 +150,7 @@ VIEW_CORNERS := slow typical fast
 
 $(BUILD)/views/pme_%.lib: $(BUILD)/final/pme.odb $(BUILD)/final/pme.spef $(BUILD)/final/pme.def flow/views.tcl flow/lef_obstructions.py $(COMMON) $(CONSTRAINTS)
 	@mkdir -p $(@D)
-	CORNER=$* $(PNR) $(PNR_FLAGS) flow/views.tcl > $(BUILD)/views/views_$*.log 2>&1 || { tail -5 $(BUILD)/views/views_$*.log; exit 1; }
+	BUILD_DIR=$(BUILD) CORNER=$* $(PNR) $(PNR_FLAGS) flow/views.tcl > $(BUILD)/views/views_$*.log 2>&1 || { tail -5 $(BUILD)/views/views_$*.log; exit 1; }
 
 $(BUILD)/views/pme.lef: $(BUILD)/views/pme_slow.lib ;
 
@@ -206,14 +206,16 @@ signoff-1g:
 	$(MAKE) --no-print-directory GRADE=1g final views
 	$(call side_by_side,GRADE=1g signoff-layout SIGNOFF_CORES=$(SIGNOFF_CORES_1G),signoff-pause-1g,signoff-pause-1g)
 
-# Both grades, in two rounds of at most four sign-offs, since each can take
+# Both grades, in three rounds of at most four sign-offs, since each can take
 # up to 8 GB and six at once ran the machine out of memory (run R30). Release
 # 1.0's routed layout comes first, since the 1 GHz grade's frozen check starts
 # from it. Then release 1.0's sign-off (6 cores) runs beside the whole 1 GHz
 # grade, whose three sign-offs take 3 cores each, with output in
 # build/signoff-1g.log; then the 900 MHz grade's three ECO layouts are signed
 # off side by side, release 1.1's on 6 cores and the pause and spare layouts'
-# on 4 each.
+# on 4 each; last, release 1.5's new layouts of both grades, whose frozen
+# checks start from the spare layouts, on 6 cores each, with the 1 GHz
+# grade's output in build/signoff-repair-1g.log.
 SIGNOFF_CORES       := 6
 SIGNOFF_CORES_1G    := 3
 PAUSE_SIGNOFF_CORES := 3
@@ -223,6 +225,7 @@ signoff:
 	$(MAKE) --no-print-directory final
 	$(call side_by_side,signoff-layout,signoff-1g,signoff-1g)
 	$(MAKE) --no-print-directory signoff-900-eco PAUSE_SIGNOFF_CORES=4 SPARE_SIGNOFF_CORES=4
+	$(call side_by_side,signoff-repair-900 REPAIR_SIGNOFF_CORES=6,signoff-repair-1g REPAIR_SIGNOFF_CORES=6,signoff-repair-1g)
 
 # ----------------------------------------------------------------------------
 # Continuous integration: bench, coverage and mutants on the RTL, the flow to
@@ -231,7 +234,7 @@ signoff:
 # detailed placement, its checks and its early sign-off
 # ----------------------------------------------------------------------------
 .PHONY: ci ci-function ci-layout ci-early ci-1g
-ci: ci-function ci-layout ci-early equivalence-place ci-1g ci-pause
+ci: ci-function ci-layout ci-early equivalence-place ci-1g ci-pause ci-repair
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
@@ -253,3 +256,4 @@ include flow/handoff.mk
 include flow/classes.mk
 include eco/pause.mk
 include eco/spare.mk
+include eco/repair.mk

@@ -21,6 +21,10 @@ SPARE_BUILD     := build/pme_spare
 SPARE_CONFIG    := signoff/pme_spare.toml
 SPARE_EXCEPT    := signoff/pme_spare.except.toml
 SPARE_SIGNOFF   := build/signoff/pme-spare
+REPAIR_RUN      := build/pme_repair
+REPAIR_BUILD    := build/pme_repair_spare
+REPAIR_CONFIG   := signoff/pme_repair.toml
+REPAIR_SIGNOFF  := build/signoff/pme-repair
 else ifeq ($(GRADE),1g)
 BUILD           := build/pme_1g
 CONSTRAINTS_DIR := constraints/1g
@@ -37,6 +41,10 @@ SPARE_BUILD     := build/pme_1g_spare
 SPARE_CONFIG    := signoff/pme_1g_spare.toml
 SPARE_EXCEPT    := signoff/pme_1g_spare.except.toml
 SPARE_SIGNOFF   := build/signoff/pme-1g-spare
+REPAIR_RUN      := build/pme_1g_repair
+REPAIR_BUILD    := build/pme_1g_repair_spare
+REPAIR_CONFIG   := signoff/pme_1g_repair.toml
+REPAIR_SIGNOFF  := build/signoff/pme-1g-repair
 export PME_GRADE := 1g
 else
 $(error GRADE is '$(GRADE)': the grades are '' (900 MHz) and 1g)
@@ -47,7 +55,12 @@ endif
 # layout, 1.2 the layout released before it (release 1.1's for the 900 MHz
 # grade, which release 1.2 holds unchanged)
 RELEASE ?= 1.4
-ifeq ($(RELEASE),1.4)
+ifeq ($(RELEASE),1.5)
+HANDOFF_LAYOUT    := $(REPAIR_BUILD)
+HANDOFF_CHAIN_MAP := $(REPAIR_BUILD)/scan_stitch/chains.map
+HANDOFF_SPARES    := spare_
+HANDOFF_SDC_MODES := SDC_MODE_shift=$(CONSTRAINTS_DIR)/repair/shift.sdc
+else ifeq ($(RELEASE),1.4)
 HANDOFF_LAYOUT    := $(SPARE_BUILD)
 HANDOFF_CHAIN_MAP := $(SPARE_BUILD)/scan_stitch/chains.map
 HANDOFF_SPARES    := spare_
@@ -58,6 +71,6 @@ else ifeq ($(RELEASE),1.2)
 HANDOFF_LAYOUT    := $(GRADE_RELEASED)
 HANDOFF_CHAIN_MAP := $(BUILD)/scan_stitch/chains.map
 else
-$(error RELEASE is '$(RELEASE)': the packages are those of releases 1.4, 1.3 and 1.2)
+$(error RELEASE is '$(RELEASE)': the packages are those of releases 1.5, 1.4, 1.3 and 1.2)
 endif
 HANDOFF_RELEASE := $(RELEASE)

@@ -7,7 +7,8 @@
 # ----------------------------------------------------------------------------
 # Design and folders
 # ----------------------------------------------------------------------------
-set build_dir         build/pme_1g
+# A release laid out anew names its own folder
+set build_dir         [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/pme_1g"}]
 set netlist           [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build_dir/synth/pme.v"}]
 
 # ----------------------------------------------------------------------------

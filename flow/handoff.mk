@@ -50,7 +50,7 @@ $(HANDOFF)/pme_%.lib: $(HANDOFF_VIEWS)/pme_%.lib
 
 # The standalone constraints are written from the same layout first
 handoff-sdc:
-	$(MAKE) --no-print-directory sdc BUILD=$(HANDOFF_LAYOUT)
+	$(MAKE) --no-print-directory sdc BUILD=$(HANDOFF_LAYOUT) $(HANDOFF_SDC_MODES)
 
 $(HANDOFF)/pme_%.sdc: handoff-sdc
 	@mkdir -p $(@D)

@@ -6,7 +6,8 @@
 # Design and folders
 # ----------------------------------------------------------------------------
 set design            pme
-set build_dir         build/pme
+# A release laid out anew names its own folder
+set build_dir         [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/pme"}]
 set threads           4
 set netlist           [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build_dir/synth/pme.v"}]
 
