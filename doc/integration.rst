@@ -159,6 +159,10 @@ The chip keeps the rules below.
    abort is acknowledged.
 3. An AXI reset alone resets the AXI4-Lite master with it (interface specification, section 8.4). The core domain
    continues.
+4. A core reset and an AXI reset overlap only at power-on or while no tier reply and no MMU acknowledgement is
+   outstanding. The block restarts the epoch at 0 at every core clock edge at which the logic of both domains is in
+   reset, other than edge 3 of the core release, so after such an overlap replies from before the reset are taken
+   as current if the epoch was 0 (interface specification, section 8.3).
 
 5 Modes
 =======
@@ -391,8 +395,8 @@ clocks.
 The chip must keep the rules below, which the block relies on.
 
 1. ``axi_clk_phase`` and the AXI4-Lite master follow section 3.
-2. Both resets are asserted together at power-on, and a core reset alone only with the partition's traffic stopped
-   (section 4).
+2. Both resets are asserted together at power-on, a core reset alone only with the partition's traffic stopped, and
+   the two overlap at no other time while a tier reply or an MMU acknowledgement is outstanding (section 4).
 3. The MMU keeps the rules of section 6.3 of the interface specification, and the logic after ``acc_out`` answers
    the drain of section 5.4.
 4. The static test pins change only between modes (section 5).

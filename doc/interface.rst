@@ -16,8 +16,8 @@ budgets.
 1 Parameters and clocks
 =======================
 
-The block has one parameter, ``SLOTS``, the number of pages that can be in migration at once. It is 32, and may be
-set from 16 to 48. Slot numbers are six bits wide at every port.
+The block has one parameter, ``SLOTS``, the number of pages that can be in migration at once. It is 33. Slot
+numbers are six bits wide at every port.
 
 The clocks are listed below. ``axi_clk`` is not a port. It is made inside the block by a clock gate on ``core_clk``
 whose enable is the pin ``axi_clk_phase``, unregistered. The chip's clock controller drives ``axi_clk_phase`` high in
@@ -132,8 +132,8 @@ high. The order between a miss and an older hit is free, since the hit waits for
 3.3 Hits and the held queue
 ---------------------------
 
-A hit is appended to its page's list in the held queue, which has 256 entries shared by all slots. Headers of one
-page replay in the order in which they were taken. ``acc_in_ready`` falls while 8 or fewer entries are free, since up
+A hit is appended to its page's list in the held queue, which has 256 entries shared by all slots, at the second
+edge after it was taken on ``acc_in``. Headers of one page replay in the order in which they were taken. ``acc_in_ready`` falls while 8 or fewer entries are free, since up
 to 8 accesses can be between the ready register and the queue's write, so a taken access is never dropped. It also
 falls when back-pressure on ``acc_out`` has left the PME's own queue of misses with no more free places than
 accesses that can still be on their way to it. Besides these two cases, it is low
@@ -157,13 +157,15 @@ A descriptor names one page to move. Its fields are listed below.
    ========  =====================================================================
 
 The descriptor queue holds 256 descriptors. ``desc_ready`` is high while the queue has room, except during a reset,
-during the abort that follows a core reset, and in bist mode. The queue is one single-port array, so a push and a pop
-never share a cycle. The push wins and the pop waits a cycle. Source and destination tier may be equal. The driver
+during the abort that follows a core reset, and in bist mode. A descriptor leaves from a head register, so a pop can
+share a cycle with any push. The queue's macros are single-port, so the write of a pushed descriptor and the read
+that refills the head never share a cycle, and the refill waits. Source and destination tier may be equal. The driver
 never has two descriptors in flight with the same source page, nor one whose destination page is the source page of
 another in flight. The PME does not check this.
 
 A descriptor leaves the queue (a pop) when a slot is free and takes that slot. ``DESC_COUNT`` counts it out at the
-core clock edge of the pop. With ``LEAD`` not reached and the MMU request stage empty, the invalidate request of a
+core clock edge of the pop. A descriptor taken at edge *T* into an empty queue leaves at edge *T* + 4 when a slot is
+free and nothing holds the pop. With ``LEAD`` not reached and the MMU request stage empty, the invalidate request of a
 descriptor that leaves at edge *P* is offered on ``mmu_req`` from edge *P* + 4.
 
 4.1 Pause
@@ -218,12 +220,14 @@ taken before then leaves on ``acc_out``, which needs ``acc_out_ready``.
    ===============================================  =======================================  ==========================
 
 ``PAUSE`` is a register of the AXI domain, like ``LEAD``. An AXI reset alone clears it, so queued descriptors resume
-at most 2 edges after the AXI domain's logic is reset (section 8.1). A core reset alone keeps it, so descriptors taken
+at most 2 core clock edges after the AXI clock edge at which the AXI domain's logic is cleared (edge 4 of the
+assertion, section 8.1). A core reset alone keeps it, so descriptors taken
 after the abort stay queued until it is cleared.
 
 The pause holds the pop in every mode. In bist mode no descriptor leaves the queue and no head is read from its
-macros, with or without the pause. ``bist_mode`` is a static pin whose change is not timed: a descriptor can still
-leave at the first core clock edge at which ``bist_mode`` is 1, and none leaves at a later edge while it stays 1.
+macros, with or without the pause. ``bist_mode`` is a static pin whose change is not timed. A descriptor can still
+leave at the first core clock edge at which ``bist_mode`` is 1, and none leaves at a later edge until the core reset
+that follows the run. Releases 1.4 and earlier hold the pop and the refill only while the pin stays 1.
 
 4.2 Driver sequence for a core reset
 ------------------------------------
@@ -251,13 +255,13 @@ submitted again. An AXI reset during the sequence clears ``PAUSE``, so the seque
 -------------------
 
 Descriptors leave the queue in order, each into a free slot, and pages are copied in descriptor order (section 5.5).
-A page's slot is freed at the page's end (section 5.8). ``PAGES_DONE`` counts ends.
+A page's slot is freed after its end, as section 5.8 states. ``PAGES_DONE`` counts ends.
 
 5.2 Block
 ---------
 
 A page's tag becomes active once the page is among the next ``LEAD`` pages whose last read command has not yet been
-taken on its tier port. ``LEAD`` is a register field (section 9), 4 after reset. Once active, the tag stays active until the page's
+offered on its tier port. ``LEAD`` is a register field (section 9), 4 after reset. Once active, the tag stays active until the page's
 end.
 
 5.3 Invalidate
@@ -283,8 +287,8 @@ it covers every page whose conditions were met when ``acc_out_drain_valid`` rose
 
 A page's copy starts only after its drain. Line *i* (0 to 1,023) is read at {source page, *i*} on the source tier and
 written at {destination page, *i*} on the destination tier. Byte *k* of a line is bits 8\ *k*\ +7 to 8\ *k* of the data.
-Pages are copied in descriptor order, except that a page whose source tier differs from that of the page being read
-may start reading before that page has finished. At most two pages are read at once, one from each tier, so that
+Descriptor order holds among pages of one source tier. Between the two tiers, the order of the pages' first reads
+is free, and a page may start reading before a page of the other source tier has finished. At most two pages are read at once, one from each tier, so that
 pages in alternating directions keep both tier channels busy. When a tier channel has both a read and a write
 waiting, it alternates between them.
 
@@ -304,12 +308,20 @@ list. The older list then resumes, and the pages' remaining headers follow in re
 5.8 End
 -------
 
-A page ends once it is released, its second invalidate acknowledgement has arrived, and no hit on it is still inside
-the fence. The final header of a page carries ``mmu_replay_last``. A page whose list is empty when its end is decided
-gets a release request on ``mmu_req`` instead, sent only after every header of the page already read from the held
-queue has been taken on ``mmu_replay``. The page's tag clears when its end is decided, and its slot is then free. A
-hit on the page that is still inside the fence when the end would be decided is replayed first, and the mark or the
-release request waits for it.
+A page's end is decided once it is released, its second invalidate acknowledgement has arrived and no hit on it is
+still inside the fence. Its tag clears then. The final header of the page carries ``mmu_replay_last``. The held
+lists are kept by slot, so a slot cannot be reused before its list has been read out. The slot is free, and
+``PAGES_DONE`` counts the end, from the second edge after the final header is taken on ``mmu_replay``.
+
+A page whose list is empty when its end is decided gets a release request on ``mmu_req`` instead, sent only after
+every header of the page already read from the held queue has been taken on ``mmu_replay``. ``PAGES_DONE`` counts
+its end at the edge after the request enters the MMU request stage, and its slot is free from the edge at which the
+request is first offered on ``mmu_req``, so the request's fields are taken before the slot can be reused. A hit on
+the page that is still inside the fence when the end would be decided is replayed first, and the mark or the release
+request waits for it.
+
+Releases 1.4 and earlier decide the end only once at most one of the page's held headers is left to read, and free
+the slot of a page ended by a release request at the edge at which the request enters the request stage.
 
 6 MMU port
 ==========
@@ -326,8 +338,8 @@ The request fields are listed below.
    ========  =====================================================================
    2:0       kind: 0 invalidate, 1 write entry, 2 release, 3 abort
    3         epoch (section 8.3)
-   9:4       slot
-   35:10     entry index
+   9:4       slot; abort: 0
+   35:10     entry index; abort: 0
    63:36     zero
    127:64    write entry: the new entry. Invalidate and release: the source page in bits 99:64, zero above.
              Abort: zero
@@ -365,7 +377,7 @@ The PME relies on the MMU for the following rules.
    request for the slot. Only then does the MMU translate through the rewritten E, so no access with the new
    translation overtakes a held one.
 4. The MMU translates replayed headers again, through the new E, and offers them on ``acc_in`` in the order taken,
-   ahead of every access that it translates after taking them.
+   ahead of every other access that waits for ``acc_in``.
 5. ``mmu_replay_ready``, ``mmu_req_ready`` and the acknowledgements never wait for ``acc_in_ready``. The MMU keeps
    storage for at least 9 replayed headers apart from the accesses that wait at ``acc_in``, so a replay always frees
    enough held entries to raise ``acc_in_ready`` again.
@@ -379,12 +391,14 @@ A tier command is a read or a write of one 64-byte line. ``tierX_cmd_addr`` is {
 never left without its data.
 
 Read data returns in command order on each tier, with the read's tag, and is taken when ``tierX_rdata_ready`` is
-high. The two tiers share the copy buffer's one write port, so ``tierX_rdata_ready`` may be low. Write completions
+high. Each tier has a read-data register, and the copy buffer's one write port writes the two registers one after
+the other, so a tier's ready is low only while its register still waits. Write completions
 return in write order on each tier with the write's tag, and are taken in every cycle. A read reply or write
 completion whose tag carries an epoch other than the current one is taken, dropped and counted in ``STALE``.
 
-The copy buffer has 128 lines. A line is allocated when its read is issued, and lines are written out to the
-destination tier in allocation order, one per cycle. The buffer keeps one line per cycle for read latencies up to
+The copy buffer has 128 lines. A line is allocated when its read is issued. Lines are offered to the destination
+tiers in allocation order, one per cycle, so they are written in that order on each destination tier. A line for one
+tier can be taken while an older one waits on the other tier's ready. The buffer keeps one line per cycle for read latencies up to
 about 120 cycles. The testbench's tier models answer reads after 40 cycles on tier A and 100 on tier B, each with a
 few cycles of jitter.
 
@@ -404,18 +418,20 @@ a transfer while the logic behind it is in reset.
 
 Counted in edges of the domain's clock, with edge 1 the first that samples the pin's new level, the port enable is
 low after edge 3 of an assertion, the logic leaves reset at edge 3 of a release, and the port enable is high after
-edge 4. A transfer can complete at edge 3 of an assertion, and the first transfer after a release can complete at
-edge 5.
+edge 4. A transfer can complete at edge 3 of an assertion, and on a port with a ready the first transfer after a release can complete at edge 5.
+``mmu_ack`` and ``tierX_wdone`` have no ready, and the block takes them from edge 4 of a release, when its logic has
+left reset. One taken at edge 4 can only be a reply from before the reset, and is dropped and counted in
+``STALE``.
 
 8.2 Core reset alone
 --------------------
 
 A core reset discards every descriptor, slot, held header and copy in progress. Held accesses are lost, so the chip
 resets the core domain only with the partition's traffic stopped. The AXI domain keeps its registers, and the core
-domain's status registers read their reset values. After the release the PME flips the epoch, sends an abort request
-with the new epoch, and keeps ``acc_in_ready`` and ``desc_ready`` low until the abort acknowledgement arrives. The
+domain's status registers read their reset values. After the release the PME flips the epoch (section 8.3), sends an
+abort request with the new epoch, and keeps ``acc_in_ready`` and ``desc_ready`` low until the abort acknowledgement arrives. The
 first access and the first descriptor can be taken at most 3 cycles after the acknowledgement was taken, and are
-handled like any other.
+handled like any other. The abort also follows the release at power-on, with epoch 0, and the MMU must answer it.
 
 Before a core reset the chip stops the partition's translated traffic, so that no access translated before the reset
 is still waiting for ``acc_in`` when the reset asserts. An access that did wait would miss after the reset and reach
@@ -424,10 +440,22 @@ the old page.
 8.3 Epoch
 ---------
 
-The epoch is one bit that a core reset does not clear. It is set to 0 while both domains are in reset, as at power-on,
-and the release that follows keeps it at 0. Every other release of a core reset flips it, at the edge at which the
-logic leaves reset, so the abort already carries the new epoch. Replies and acknowledgements that carry the other epoch are
-dropped. The partners must have no reply outstanding from two resets back.
+The epoch is one bit that a core reset does not clear. It restarts at 0 at every core clock edge at which the logic
+of both domains is in reset, except the edge at which the core logic leaves reset, and the release that follows keeps
+it at 0. Every other release of a core reset flips it, at the edge at which the logic leaves reset, so the abort
+already carries the new epoch. Replies and acknowledgements that carry the other epoch are dropped. The partners must
+have no reply outstanding from two resets back.
+
+In the edges of section 8.1, a domain's logic is in reset from edge 3 of an assertion to edge 3 of the release,
+counted in its own clock, and a core clock edge sees it in reset when it comes after the first of these edges and no
+later than the second. Edge 3 of the core release is the edge at which the core logic leaves reset.
+
+When a core reset and an AXI reset overlap in this way, replies from before the reset carry the current epoch if it
+was 0, and are taken as current. For example, with epoch 0, a page copying from tier A to tier B with 279 write
+completions due, and both resets asserted together for 10 cycles, those completions are counted as writes of the
+next pages, and a page after the reset never ends. The pins cannot tell such an overlap from a power-on, so a core
+reset and an AXI reset must overlap only at power-on or while no tier reply and no MMU acknowledgement is
+outstanding.
 
 8.4 AXI reset alone
 -------------------
@@ -455,7 +483,7 @@ write. A read taken in a later cycle than a write returns the written value.
    0x008    ``STATUS``      RO      [0] busy (a descriptor queued or a slot in use), [1] ``bist_done``,
                                     [2] ``bist_fail``, [15:8] free slots. From release 1.3 (section 4.1):
                                     [3] ``QUIET``, [4] ``ACC_IDLE``
-   0x00C    ``PAGES_DONE``  RO      pages ended since the core reset, wrapping
+   0x00C    ``PAGES_DONE``  RO      pages ended since the core reset, counted as section 5.8 states, wrapping
    0x010    ``DESC_COUNT``  RO      [8:0] descriptors in the queue
    0x014    ``HELD_COUNT``  RO      [8:0] held entries in use
    0x018    ``STALE``       RO      acknowledgements and tier replies dropped since the core reset, saturating
@@ -464,7 +492,10 @@ write. A read taken in a later cycle than a write returns the written value.
    0x020    ``SCRATCH``     RW      32 bits, reset 0
    =======  ==============  ======  ====================================================================
 
-Fields not listed read 0. The core-domain registers (``STATUS`` bits 0, 3, 4 and 15:8, ``PAGES_DONE``,
+Fields not listed read 0. Address bits 1:0 are not decoded, so an access falls on the word that holds its address.
+``STALE`` counts a dropped acknowledgement at the second edge after it is taken and a dropped tier reply at the
+third, at most one tier reply a cycle, so after a burst of dropped replies it trails by one cycle a reply. The
+core-domain registers (``STATUS`` bits 0, 3, 4 and 15:8, ``PAGES_DONE``,
 ``DESC_COUNT``, ``HELD_COUNT`` and ``STALE``) read their reset values during a core reset: ``QUIET`` reads 0 and
 ``ACC_IDLE`` reads 1.
 
@@ -479,8 +510,9 @@ failed, and ``BIST_FAIL`` has a bit for each macro. ``bist_done`` and ``bist_fai
 returns to 0, and the fail bits hold until the next run starts. After a run the macros hold test patterns, so the
 core domain needs a reset before functional use.
 
-From release 1.3, no descriptor leaves the queue and no head is read from the descriptor macros in bist mode
-(section 4.1). Descriptors queued when ``bist_mode`` rises stay queued until the core reset that follows the run.
+No descriptor leaves the queue and no head is read from the descriptor macros from the edge after ``bist_mode``
+rises until the core reset that follows the run (section 4.1). Descriptors queued when ``bist_mode`` rises stay
+queued until that reset.
 
 11 Requests that meet
 =====================
@@ -495,12 +527,13 @@ The outcome of each case in which requests can meet on one address or resource i
    Access compared in the cycle its tag becomes active    misses (section 3.1); the drain of section 5.4 covers it
    Access compared in the cycle its tag clears            hits, and is replayed before the end mark (section 5.8)
    Hit while 8 or fewer held entries are free             taken and held; ``acc_in_ready`` is already low for the next
-   Descriptor push and pop in one cycle                   the push is taken, the pop waits one cycle
+   Descriptor push and pop in one cycle                   both complete; the refill of the head waits a cycle
    Release while an older list replays                    the new page's first header goes next (section 5.7)
    Two releases in one cycle                              not possible: one acknowledgement is taken per cycle
    Stale, duplicate or idle-slot acknowledgement          dropped and counted in ``STALE``
    Tier reply with the old epoch                          taken, dropped and counted in ``STALE``
-   Both tiers' read data in one cycle                     one is taken, the other waits on its ready; order is free
+   Both tiers' read data in one cycle                     both are taken, and the copy buffer writes them one after
+                                                          the other; order is free
    Read and write on one tier channel                     alternate
    AXI read and write of one register in one cycle        the read returns the value before the write
    Transfer on the edge at which a reset asserts          completes, and is discarded by the reset (section 8.1)
@@ -510,5 +543,5 @@ The outcome of each case in which requests can meet on one address or resource i
    ``PAUSE`` set in the cycle of a page's release         the page ends as usual, and ``QUIET`` can rise after it
    ``PAUSE`` written at the edge an AXI reset asserts     the write is discarded and ``PAUSE`` reads 0
    Core reset asserted with ``PAUSE`` at 1                ``PAUSE`` stays 1; descriptors taken after the abort wait
-   ``bist_mode`` rises with descriptors queued            they stay queued; none leaves after the first edge (section 4.1)
+   ``bist_mode`` rises with descriptors queued            they stay queued until the core reset (section 4.1)
    ====================================================  =============================================================
