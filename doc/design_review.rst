@@ -16,7 +16,9 @@ M4, whose fixes changed the architecture and were worked through in the same way
 was reviewed against the requirements, the plan and the released interface specification and RTL, and gave five
 findings, T1 to T5, whose fixes are in the specification's sections 4.1 and 4.2. The spare cells of release 1.4
 were reviewed in the same way against the requirements and the plan's section on them, and gave five findings, U1
-to U5, whose fixes are in the plan's section 19.
+to U5, whose fixes are in the plan's section 19. Verification of release 1.4 against the specification found three
+faults of the logic and one timing exception with an untrue reason, V1 to V4, which release 1.5 repairs
+(plan, section 20).
 
 The findings are listed below with the fix now in the plan and the Ajuga-PME interface specification (cited by
 section), or the reason for none, and the test or run that covers each one. The testbench runs are named by their
@@ -315,6 +317,43 @@ covering test or run has passed, and the status names the run that closed it.
      - axi_reset_pause
      - closed: passes on the patched RTL (run R25) and on both ECO layouts' routed netlists
        (``make pause-bench-netlist``)
+   * - V1
+     - Six descriptors are queued with ``PAUSE`` at 1 and ``bist_mode`` rises. Once the pin falls, some 20 to 400
+       cycles before the core reset, the head leaves, and the next head is read from macros that hold the BIST's
+       last background: an invalidate for entry 0x1555555 and page 0x555555555, which no descriptor named.
+     - high
+     - A flop set by ``bist_mode`` and cleared only by the core logic reset holds the pop and the head refill until
+       the core reset that follows the run (sections 4.1 and 10).
+     - bist_queue_hold, which must fail on release 1.4's RTL
+     - open: passes on the repaired RTL; release 1.5's layouts are not yet signed off
+   * - V2
+     - Page A ends with a release request that waits behind another page's invalidate while ``mmu_req_ready`` is
+       low. Its slot is free from the grant, descriptor B takes it, and the request leaves naming B's entry index
+       and source page, so the MMU ends no hold, or another.
+     - high
+     - The slot of a page ended by a release request is free only from the edge at which the request is offered
+       on ``mmu_req``, after its fields are taken (section 5.8).
+     - release_fields, which must fail on release 1.4's RTL
+     - open: passes on the repaired RTL; release 1.5's layouts are not yet signed off
+   * - V3
+     - 30 held headers of one page replay in 31 cycles, and 50 in 52 cycles when another page with an empty list
+       is released during the replay, against one header a cycle.
+     - medium
+     - The end is decided when the later of the two acknowledgements is taken, whatever the list's length, so the
+       final header is never held back, and the read passes to the list behind a newly released page whose list
+       is empty (sections 5.7 and 5.8).
+     - replay_rate, which must fail on release 1.4's RTL
+     - open: passes on the repaired RTL; release 1.5's layouts are not yet signed off
+   * - V4
+     - No sign-off mode times ``scan_en``: func and bist hold it at 0 and shift at 1, so the 1 GHz flow
+       constraints' false path on it rests on a shift timing that does not exist, and the capture protocol, which
+       changes ``scan_en`` with the clock stopped, has no settle time.
+     - medium
+     - From release 1.5 the shift mode files of both grades leave ``scan_en`` free, so its paths to the scan
+       enables are timed on ``scan_clk`` against the 4 ns port budget, and the integration notes give the
+       measured settle time of each grade (integration notes, section 7).
+     - the shift mode of the sign-offs ``pme-repair`` and ``pme-1g-repair``, and ``make repair-scan-enable``
+     - open: release 1.5's layouts are not yet signed off
 
 S5 replaces the part of R7's fix that gated ready and valid asynchronously. R7's own case is still covered, because a
 transfer that completes before the port enable falls is discarded with the rest of the domain's state, and the

@@ -820,3 +820,71 @@ loses its wires only where one of them, on M1, V1 or M2, overlaps or comes withi
 cell's pin or obstruction. The new nets, the leaves that took flops and those displaced nets are routed again by the
 router's incremental passes, antennas are checked, and fill is placed again. The power grid and the M8 and M9
 straps are not touched.
+
+20 Release 1.5: logic repairs
+=============================
+
+Verification of release 1.4 against the interface specification found three faults of the logic and one timing
+exception with an untrue reason (design review, findings V1 to V4). Release 1.5 repairs all four on both grades.
+The RTL and bench changes are the patches in ``eco/repair/``, which make applies after those of ``eco/pause/`` to
+copies in ``build/repair/src/``, so the released ``rtl/``, ``tb/`` and ``design.json`` stay as they are and
+releases 1.0 to 1.4 rebuild unchanged. The sign-off names are ``pme-repair`` and ``pme-1g-repair``.
+
+20.1 Logic
+----------
+
+The repairs are listed below with the registers that they add.
+
+.. table:: Repairs of release 1.5
+
+   ======  ===========================================================================  ==================
+   Fault   Repair                                                                       New registers
+   ======  ===========================================================================  ==================
+   V1      a flop in the descriptor queue, set by ``bist_mode`` and cleared only by     1
+           the core logic reset, holds the head refill and the pop
+   V2      a slot whose release request is still in the MMU request stage is not free,  none
+           so the stage takes the slot's entry index and page before the slot can be
+           reused
+   V3      the end of a page is decided when the later of its entry-written and kind 3  33
+           acknowledgements is taken, whatever its list's length, so the final entry
+           is never held back; a released page with an empty list waits in a parked
+           set outside the replay queues, and a read passes to the next list in the
+           cycle in which a newly released page has none
+   ======  ===========================================================================  ==================
+
+The new decisions are made from registered state, so the held queue's read select, the held counters' decrement
+and the macro read address keep their logic depth. The design has 11,196 registers against release 1.4's 11,162.
+
+20.2 Layout
+-----------
+
+A metal-only change on release 1.4's spare cells does not fit. The repair adds 34 flops, a third of the 102
+spare flops, and its logic changes reach every slot of the held queue, the held queue's read addresses and
+enables and the descriptor macros' chip enable: 1,450 changed compare points, by the trial below, against 510 spare
+gates in 51 places. A functional ECO as for release 1.3 does not fit either. A trial of release 1.3's patch script on the 1 GHz grade's release 1.4 netlist, with the spare cells
+left out of the comparison and an early version of the repair, found 1,450 changed compare points, 36 of them macro
+input pins, which the script does not rewire, against 14 changed registers for the pause (run R35).
+
+Each grade is therefore laid out anew from its repaired netlist by its own flow (sections 12 and 17), with release
+1.0's floorplan, macro places, power grid, pins and M9 straps, and release 1.4's spare stage (section 19.6) then
+puts the same 51 clusters into the new layout. Release 1.1's hold-cell ECO is not applied to the new 900 MHz
+layout, so its hold cells are the flow's, as in release 1.0. The scripts of the hold-cell, pause and spare ECOs stay
+as they are, and still build releases 1.1 to 1.4.
+
+20.3 Scan enable
+----------------
+
+The shift mode files of release 1.5 (``constraints/repair/shift.sdc`` and ``constraints/1g/repair/shift.sdc``)
+hold ``test_mode`` and ``bist_mode`` but leave ``scan_en`` free, so the sign-off times the paths from ``scan_en``
+to every scan enable on ``scan_clk`` against the port's 4 ns budget, and the capture paths at the 10 ns period. The
+1 GHz grade's flow constraints keep their setup false path from ``scan_en``, whose reason, that the shift mode
+times it, is then true.
+
+20.4 Targets
+------------
+
+Every target of each grade holds as specified: timing in all three modes at both corners, the latencies and the
+page time, the BIST run, IR drop, the SLVT share, the chains and the outline. The frozen check holds the ports,
+pins, pin order, outline and M9 layer to release 1.4's layout of the grade. The spare check holds the 51 clusters
+of 14 cells, their ties and their cover, as for release 1.4. The three new bench runs must fail on release 1.4's
+RTL and pass on the repaired RTL and on both routed netlists.
