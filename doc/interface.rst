@@ -165,7 +165,8 @@ another in flight. The PME does not check this.
 
 A descriptor leaves the queue (a pop) when a slot is free and takes that slot. ``DESC_COUNT`` counts it out at the
 core clock edge of the pop. A descriptor taken at edge *T* into an empty queue leaves at edge *T* + 4 when a slot is
-free and nothing holds the pop. With ``LEAD`` not reached and the MMU request stage empty, the invalidate request of a
+free and nothing holds the pop, and one edge later for each descriptor taken meanwhile, whose write delays the
+refill of the head. With ``LEAD`` not reached and the MMU request stage empty, the invalidate request of a
 descriptor that leaves at edge *P* is offered on ``mmu_req`` from edge *P* + 4.
 
 4.1 Pause
@@ -310,18 +311,21 @@ list. The older list then resumes, and the pages' remaining headers follow in re
 
 A page's end is decided once it is released, its second invalidate acknowledgement has arrived and no hit on it is
 still inside the fence. Its tag clears then. The final header of the page carries ``mmu_replay_last``. The held
-lists are kept by slot, so a slot cannot be reused before its list has been read out. The slot is free, and
-``PAGES_DONE`` counts the end, from the second edge after the final header is taken on ``mmu_replay``.
+lists are kept by slot, so a slot cannot be reused before its list has been read out. ``PAGES_DONE`` counts the
+end, and ``STATUS`` counts the slot free, from the second edge after the final header is taken on ``mmu_replay``,
+and a waiting descriptor can take the slot one edge later.
 
 A page whose list is empty when its end is decided gets a release request on ``mmu_req`` instead, sent only after
 every header of the page already read from the held queue has been taken on ``mmu_replay``. ``PAGES_DONE`` counts
-its end at the edge after the request enters the MMU request stage, and its slot is free from the edge at which the
-request is first offered on ``mmu_req``, so the request's fields are taken before the slot can be reused. A hit on
+its end at the edge after the request enters the MMU request stage. ``STATUS`` counts its slot free from the edge
+after the request is first offered on ``mmu_req``, and a waiting descriptor can take the slot one edge later, so the
+request's fields are taken before the slot can be reused. A hit on
 the page that is still inside the fence when the end would be decided is replayed first, and the mark or the release
 request waits for it.
 
-Releases 1.4 and earlier decide the end only once at most one of the page's held headers is left to read, and free
-the slot of a page ended by a release request at the edge at which the request enters the request stage.
+Releases 1.4 and earlier decide the end only once at most one of the page's held headers is left to read, and
+count the slot of a page ended by a release request free from the edge after the request enters the request
+stage.
 
 6 MMU port
 ==========

@@ -4,5 +4,5 @@
 
 # test_mode is held at 1 as in the mode files, which keeps every rising edge
 # from the registers behind the AXI clock gate
-/^set_case_analysis 1 \[get_ports {scan_en}\]$/a\
+/^set_case_analysis 0 \[get_ports {bist_mode}\]$/a\
 set_case_analysis 1 [get_ports {test_mode}]
