@@ -16,11 +16,14 @@ REPAIR_NEW_RUNS  := bist_queue_hold release_fields replay_rate
 REPAIR_RUNS      := $(PAUSE_RUNS) $(REPAIR_NEW_RUNS)
 REPAIR_BENCH_DIR := build/repair/bench
 
-# The pause's rules (eco/pause.mk) patch the sources and run the bench, and
-# the spare stage's rules place the clusters, in sub-makes that name the
-# repair's sources, runs and folders
+# The pause's rules (eco/pause.mk) patch the sources and run the bench, the
+# flow's rules lay out the repaired RTL, and the spare stage's rules place the
+# clusters, in sub-makes that name the repair's sources, runs and folders. The
+# new run's sub-makes always name the repaired RTL, since the synthesis rule
+# would otherwise take the released RTL and every stage after it would follow.
 repair_make = $(MAKE) --no-print-directory PAUSE_SRC=$(REPAIR_SRC) PAUSE_PATCHES="$(REPAIR_PATCHES)" \
 	PAUSE_RUNS="$(REPAIR_RUNS)" PAUSE_BENCH_DIR=$(REPAIR_BENCH_DIR)
+repair_run_make   = $(MAKE) --no-print-directory BUILD=$(REPAIR_RUN) SYNTH_RTL="$(REPAIR_RTL)"
 repair_spare_make = $(MAKE) --no-print-directory SPARE_RELEASE=$(REPAIR_RUN) SPARE_BUILD=$(REPAIR_BUILD) \
 	SPARE_SIGNOFF=$(REPAIR_SIGNOFF)
 
@@ -35,7 +38,7 @@ repair-src:
 	$(repair_make) pause-src
 
 repair-run: repair-src
-	$(MAKE) --no-print-directory BUILD=$(REPAIR_RUN) SYNTH_RTL="$(REPAIR_RTL)" final views
+	$(repair_run_make) final views
 
 repair-layout: repair-run
 	$(repair_spare_make) spare-layout
@@ -107,7 +110,7 @@ repair-scan-enable-fault: flow/scan_enable.tcl
 # The released checks, on the new run's placement and on the layout with
 # spares, with the new chain map and the repaired RTL
 repair-own-checks: repair-layout repair-bench repair-bench-released repair-bench-netlist
-	$(MAKE) --no-print-directory BUILD=$(REPAIR_RUN) check_floorplan check_floorplan_fault
+	$(repair_run_make) check_floorplan check_floorplan_fault
 	$(repair_spare_make) spare-check spare-check-fault
 	$(MAKE) --no-print-directory repair-scan-enable repair-scan-enable-fault
 	$(MAKE) --no-print-directory own-checks own-checks-faults FINAL_DIR=$(REPAIR_BUILD)/final \
