@@ -60,8 +60,8 @@ diff -ru base/tb/pme_ref_pkg.sv src/tb/pme_ref_pkg.sv
    // not slow the run down to its time limit
 diff -ru base/tb/pme_tb.sv src/tb/pme_tb.sv
 --- a/tb/pme_tb.sv	2026-12-23 19:54:01.993891894 +0000
-+++ b/tb/pme_tb.sv	2026-12-23 21:19:34.479015624 +0000
-@@ -2337,6 +2337,513 @@
++++ b/tb/pme_tb.sv	2026-12-24 00:03:45.195830186 +0000
+@@ -2337,6 +2337,668 @@
      check_idle_registers();
    endtask
  
@@ -85,6 +85,13 @@ diff -ru base/tb/pme_tb.sv src/tb/pme_tb.sv
 +  // Where the older page's kind 3 came: before the newer release, up to the
 +  // newer first header, amid the newer replay, after its final header
 +  bit parked_reached [4];
++
++  // Slot sweep state
++  page_c holders [$];
++  int    round_slot [2];
++  bit    sweep_parked [int];
++  bit    sweep_stored [int];
++  bit    sweep_blocked [int];
 +
 +  request_t     request_log [$];
 +  replayed_t    replay_log [$];
@@ -405,6 +412,8 @@ diff -ru base/tb/pme_tb.sv src/tb/pme_tb.sv
 +    foreach (descs[i]) begin
 +      wait_invalidated(descs[i], page[i]);
 +    end
++    round_slot[0] = page[0].slot;
++    round_slot[1] = gap >= 0 ? page[1].slot : -1;
 +    foreach (descs[i]) begin
 +      for (int h = 0; h < counts[i]; h++) begin
 +        access        = new_access(-1, pick(0, LINES - 1), chance(50));
@@ -425,7 +434,11 @@ diff -ru base/tb/pme_tb.sv src/tb/pme_tb.sv
 +    if (gap >= 0) begin
 +      void'(u_mmu.release_write_ack({epoch, 6'(page[1].slot)}, start + gap));
 +    end
-+    wait_pages(4000, descs);
++    if (holders.size() == 0) begin
++      wait_pages(4000, descs);
++    end else begin
++      wait_listed(4000, descs);
++    end
 +    if (old_after >= 0) begin
 +      old_ack_plan.delete(descs[0][35:0]);
 +    end
@@ -538,12 +551,151 @@ diff -ru base/tb/pme_tb.sv src/tb/pme_tb.sv
 +    end
 +  endtask
 +
++  // Listed pages ended
++  task automatic wait_listed(int timeout, logic [127:0] descs [$]);
++    page_c page;
++    int    waited;
++    bit    open;
++    waited = 0;
++    open   = 1'b1;
++    while (open && waited < timeout) begin
++      open = 1'b0;
++      foreach (descs[i]) begin
++        page = find_page(descs[i]);
++        if (page == null) begin
++          open = 1'b1;
++        end else if (!page.ended) begin
++          open = 1'b1;
++        end
++      end
++      if (open) begin
++        cycles(1);
++        waited++;
++      end
++    end
++    if (open) begin
++      fail("pages did not end in time");
++      show_state();
++    end
++  endtask
++
++  // Page that keeps its slot
++  // Its entry-written acknowledgement is kept back until the sweep ends, so the
++  // pages pushed after it take the slots above.
++  task automatic hold_slot(int index);
++    logic [127:0] desc;
++    page_c        page;
++    write_ack_hold = 1'b1;
++    desc = push_page(index % 2 == 0, index % 2 == 1);
++    wait_page(desc, page);
++    while (page.wreq_edge < 0) begin
++      cycles(1);
++    end
++    cycles(4);
++    write_ack_hold = 1'b0;
++    holders.push_back(page);
++  endtask
++
++  // End decided behind a waiting header
++  // The page's only header leaves the held queue before the old-translations
++  // acknowledgement and still waits at mmu_replay when the end is decided, so
++  // the page ends by a release request, which must follow that header.
++  task automatic blocked_end_round(int index);
++    logic [127:0] descs [$];
++    page_c        page;
++    longint       taken;
++    longint       release_at;
++    int           replays;
++    int           waited;
++    bit           waiting;
++    descs.push_back(push_page(index % 2 == 1, index % 2 == 0));
++    old_ack_hold = 1'b1;
++    wait_invalidated(descs[0], page);
++    u_src.raw(page.src, 5, 1'b1);
++    hold_replay_at_release(page);
++    cycles(6);
++    old_ack_hold = 1'b0;
++    waited = 0;
++    while (page.old_ack_edge < 0 && waited < 200) begin
++      cycles(1);
++      waited++;
++    end
++    cycles(12);
++    waiting = mmu_replay_valid && mmu_replay_header[51:16] == page.src && !page.ended;
++    if (!waiting) begin
++      fail($sformatf({"blocked end: in slot %0d the header was not waiting at mmu_replay when the ",
++                      "old-translations acknowledgement came"}, page.slot));
++    end
++    sweep_blocked[page.slot] = 1'b1;
++    replay_log.delete();
++    force_replay_stall = 1'b0;
++    wait_listed(3000, descs);
++    replays = 0;
++    taken   = -1;
++    foreach (replay_log[i]) begin
++      if (replay_log[i].header[51:16] == page.src) begin
++        replays++;
++        taken = replay_log[i].at;
++      end
++    end
++    if (replays != 1) begin
++      fail($sformatf("blocked end: slot %0d: %0d headers of page %h replayed, 1 held", page.slot, replays,
++                     page.src));
++    end
++    release_at = release_check(page, $sformatf("blocked end in slot %0d", page.slot));
++    if (release_at >= 0 && release_at <= taken) begin
++      fail($sformatf({"blocked end: slot %0d: the release request was taken at edge %0d, before the header ",
++                      "already read was taken on mmu_replay at %0d"}, page.slot, release_at, taken));
++    end
++  endtask
++
++  // Every slot in turn
++  // Pages that keep their slots fill the slots below, so each step's pages take
++  // the next slot. A step has an empty older list that ends amid the newer
++  // replay, an older list that a newer first header overtakes, and a blocked end.
++  task automatic slot_sweep_rounds();
++    logic [127:0] descs [$];
++    for (int slot = 0; slot < slots_seen; slot++) begin
++      if (slot + 1 < slots_seen) begin
++        replay_round(0, 20, 2, 12);
++        sweep_parked[round_slot[0]] = 1'b1;
++        replay_round(8, 3, 2, -1);
++        sweep_stored[round_slot[1]] = 1'b1;
++      end
++      blocked_end_round(slot);
++      if (slot + 1 < slots_seen) begin
++        hold_slot(slot);
++      end
++    end
++    foreach (holders[i]) begin
++      descs.push_back(holders[i].desc);
++      if (!u_mmu.release_write_ack({epoch, 6'(holders[i].slot)}, cyc + 2 + i)) begin
++        fail($sformatf("slot sweep: the entry-written acknowledgement of slot %0d was not held back",
++                       holders[i].slot));
++      end
++    end
++    holders.delete();
++    wait_pages(4000, descs);
++    for (int slot = 0; slot < slots_seen; slot++) begin
++      if (slot + 1 < slots_seen && !sweep_parked.exists(slot)) begin
++        fail($sformatf("slot sweep: no round parked an empty older list in slot %0d", slot));
++      end
++      if (slot > 0 && !sweep_stored.exists(slot)) begin
++        fail($sformatf("slot sweep: no round had a newer list in slot %0d behind an older one", slot));
++      end
++      if (!sweep_blocked.exists(slot)) begin
++        fail($sformatf("slot sweep: no round had a blocked end in slot %0d", slot));
++      end
++    end
++    $display("slot sweep: %0d slots, ended at edge %0d", slots_seen, cyc);
++  endtask
++
 +  task automatic test_replay_rate();
 +    int gaps [] = '{2, 4, 6, 8, 10, 11, 12, 16, 24, 36, 48, 50, 52, 54};
 +    int parked_gaps [] = '{1, 2, 3, 5, 8};
 +    int counts [] = '{20, 27, 35, 43, 50};
 +    int count;
-+    limit = 160000;
++    limit = 420000;
 +    start_run(0);
 +    replay_round(30, 0, -1, -1);
 +    foreach (gaps[i]) begin
@@ -568,6 +720,9 @@ diff -ru base/tb/pme_tb.sv src/tb/pme_tb.sv
 +                                                                               : "after the newer final header"))));
 +      end
 +    end
++
++    // Slot sweep
++    slot_sweep_rounds();
 +    settle();
 +    check_idle_registers();
 +  endtask
@@ -575,7 +730,7 @@ diff -ru base/tb/pme_tb.sv src/tb/pme_tb.sv
    initial begin
      int unsigned seed;
      if (!$value$plusargs("test=%s", test_name)) begin
-@@ -2368,6 +2875,9 @@
+@@ -2368,6 +3030,9 @@
        "bist_queued":        test_bist_queued();
        "core_reset_replies": test_core_reset_replies();
        "axi_reset_pause":    test_axi_reset_pause();
