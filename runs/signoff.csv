@@ -50,6 +50,23 @@ pme-1g-pause,setup_slack_ns,0.034255
 pme-1g-pause,synth_cells,50372
 pme-1g-pause,timed_endpoints,74427
 pme-1g-pause,wire_length_um,519914
+pme-1g-repair,bench_bist_cycles,5124
+pme-1g-repair,bench_miss_latency,3
+pme-1g-repair,bench_page_cycles,1044
+pme-1g-repair,bench_replay_latency,4
+pme-1g-repair,cell_area_um2,8762.38
+pme-1g-repair,core_area_um2,24203.6
+pme-1g-repair,die_area_um2,24945.4
+pme-1g-repair,excepted_endpoints,12
+pme-1g-repair,exceptions,10
+pme-1g-repair,hold_slack_ns,0.009204
+pme-1g-repair,max_delays_ns,0.57
+pme-1g-repair,period_ns,1
+pme-1g-repair,power_mw,134.14
+pme-1g-repair,setup_slack_ns,0.034477
+pme-1g-repair,synth_cells,50570
+pme-1g-repair,timed_endpoints,85823
+pme-1g-repair,wire_length_um,503667
 pme-1g-spare,bench_bist_cycles,5124
 pme-1g-spare,bench_miss_latency,3
 pme-1g-spare,bench_page_cycles,1044
@@ -102,6 +119,23 @@ pme-pause,setup_slack_ns,0.06312
 pme-pause,synth_cells,50012
 pme-pause,timed_endpoints,74427
 pme-pause,wire_length_um,524141
+pme-repair,bench_bist_cycles,5124
+pme-repair,bench_miss_latency,3
+pme-repair,bench_page_cycles,1044
+pme-repair,bench_replay_latency,4
+pme-repair,cell_area_um2,8730.36
+pme-repair,core_area_um2,24203.6
+pme-repair,die_area_um2,24945.4
+pme-repair,excepted_endpoints,12
+pme-repair,exceptions,10
+pme-repair,hold_slack_ns,0.007908
+pme-repair,max_delays_ns,0.636
+pme-repair,period_ns,1.111
+pme-repair,power_mw,120.265
+pme-repair,setup_slack_ns,0.067953
+pme-repair,synth_cells,50850
+pme-repair,timed_endpoints,85823
+pme-repair,wire_length_um,501773
 pme-spare,bench_bist_cycles,5124
 pme-spare,bench_miss_latency,3
 pme-spare,bench_page_cycles,1044
