@@ -28,7 +28,8 @@ checkout of it signed off all five layouts of releases 1.0 to 1.3 and built both
 
 Release 1.4 puts 51 clusters of spare cells into both grades' release 1.3 layouts, so that a later functional fix
 can be made on the metal and via layers alone, and keeps their function, outline, pins, pin order, placement,
-clock tree and power grid (section 14).
+clock tree and power grid (section 14). Release 1.5, not yet declared, repairs three faults of the logic and times
+``scan_en`` in the shift mode, in new layouts of both grades in the same outline and pin map (section 15).
 
 The 900 MHz grade is release 1.1, whose layout is release 1.0's with a hold-cell ECO. The ECO took out 1,460 hold
 cells and put 237 of the kit's delay cells (``HB1xp67`` to ``HB4xp67``) in place of chains of them, and left the
@@ -254,7 +255,9 @@ The protocol is as follows.
    shifts on the rising edge, and the AXI clock gate passes every edge. A chain loads in 698 edges.
 2. Capture. ``scan_en`` falls with the clock stopped, one ``core_clk`` pulse captures, and ``scan_en`` rises again
    before the next shift. ``test_mode`` stays at 1. The capture edge is timed only at the shift clock's period, so
-   the scan test is not at speed.
+   the scan test is not at speed. Each change of ``scan_en`` must settle before the next ``core_clk`` edge, within
+   the 4 ns budget of item 3 on the 10 ns clock. The shift constraints of releases 1.0 to 1.4 hold ``scan_en`` at
+   1 and do not time this change. Those of release 1.5 time it (section 15.2).
 3. The scan inputs and outputs have a budget of 4 ns on the 10 ns clock. ``scan_out`` is unknown after a functional
    reset until the first shift, since scan flops have no reset.
 
@@ -745,3 +748,90 @@ shown apart here. Every other figure of sections 1 to 13 stays as given there.
 The worst hold of the 900 MHz grade is still at the input ``desc_data[67]`` into the descriptor queue's write
 register, 0.3 ps thinner than in release 1.3, so the margin for a chip's flat timing of section 11 is thinner
 by as much.
+
+15 Release 1.5: logic repairs
+=============================
+
+Release 1.5 repairs three faults of release 1.4's logic and times ``scan_en`` in the shift mode (plan, section 20).
+Each grade is laid out anew from the repaired RTL in release 1.4's outline, with the same ports, pin shapes and
+order, macro places, power grid and M9 straps, and with the same 51 clusters of spare cells (section 14.1). The
+placement, clock tree and routing inside the outline are new. Release 1.5 is not yet declared: its layouts were
+signed off from a working build folder (run R35), not yet by one ``make signoff`` from a clean checkout.
+
+15.1 Function
+-------------
+
+The interface specification states the repaired behaviour in its sections 4.1, 5.7 and 5.8, with the earlier
+releases' noted where it differs. The changes seen at the ports are listed below.
+
+.. table:: Changes seen at the ports
+
+   ==========================================  ===============================================================
+   Case                                        Release 1.5
+   ==========================================  ===============================================================
+   descriptors queued across a BIST run        stay queued until the core reset after the run
+   release request behind another request      names the entry index and page of the page that ended, whose
+                                               slot stays busy until the request is offered
+   held headers of released pages              replay at one a cycle with ``mmu_replay_ready`` high, the
+                                               final one and those around another page's release included
+   ==========================================  ===============================================================
+
+The registers, the chains' protocol and the BIST procedure are unchanged. The design has 11,196 registers, 34 more
+than release 1.4, so the 16 chains hold 699 or 700 flops each, and ``scan_chains.txt`` gives their new order.
+
+15.2 Scan enable
+----------------
+
+The shift constraints of release 1.5 leave ``scan_en`` free, so the sign-off times each change of ``scan_en`` at the
+scan enables on ``scan_clk`` against the pin's 4 ns budget. The settle time from the pin to the latest scan enable,
+measured on each routed layout by ``make repair-scan-enable``, is listed below. A change of ``scan_en`` with the
+clock stopped must come at least this long, plus the flop's setup time, before the next ``core_clk`` edge, and the
+4 ns budget covers it with margin.
+
+.. table:: Settle time of scan_en, release 1.5 (run R35)
+
+   ===========  ==========  ==========  ==================================
+   Grade        SS          FF          Hold slack at the scan enables
+   ===========  ==========  ==========  ==================================
+   900 MHz      392 ps      228 ps      +64.5 ps at SS, +38.6 ps at FF
+   1 GHz        1,213 ps    589 ps      +178.2 ps at SS, +81.1 ps at FF
+   ===========  ==========  ==========  ==================================
+
+The 1 GHz grade's scan enable tree is slower because its flow constraints leave the pin's setup at the core clock
+untimed (plan, section 20.3).
+
+15.3 Packages
+-------------
+
+Each grade's package of release 1.5 is built from its new layout with the spare cells by ``make RELEASE=1.5
+handoff`` (900 MHz, ``build/pme_repair_spare/handoff/``) and ``make GRADE=1g RELEASE=1.5 handoff`` (1 GHz,
+``build/pme_1g_repair_spare/handoff/``), with a manifest that names release 1.5. The netlist, parasitics, GDS,
+timing views, chain order and standalone constraints are new, and ``pme_shift.sdc`` leaves ``scan_en`` free. The
+LEF abstract is byte for byte release 1.4's in both grades (run R35), and the BIST map lists the same macros at the
+same places. Until release 1.5 is declared, ``make handoff`` still builds release 1.4's packages (section 14.3).
+
+15.4 Figures of release 1.5
+---------------------------
+
+The figures below are those of the trial sign-offs of each grade's release 1.5 layout in run R35, beside release
+1.4's in run R33. The spare cells are counted in the area and power. Every other figure of sections 1 to 14 stays
+as given there until release 1.5 is declared.
+
+.. table:: Release 1.5 against release 1.4, runs R35 and R33
+
+   ================================  ============  ============  ============  ============
+   Figure                            900 MHz, 1.4  900 MHz, 1.5  1 GHz, 1.4    1 GHz, 1.5
+   ================================  ============  ============  ============  ============
+   Worst setup at SS                 +62.8 ps      +68.0 ps      +33.7 ps      +34.5 ps
+   Worst hold at FF                  +4.7 ps       +7.9 ps       +9.1 ps       +9.2 ps
+   Cell area, with the spares        8,581.5 um2   8,730.4 um2   8,780.5 um2   8,762.4 um2
+   Utilization                       55.7%         56.4%         56.6%         56.5%
+   Workload power at SS              120.22 mW     120.26 mW     133.77 mW     134.14 mW
+   Leakage at SS                     2.086 mW      2.080 mW      2.125 mW      2.049 mW
+   Clock skew at SS                  16.6 ps       13.8 ps       21.2 ps       19.6 ps
+   Static IR drop, VDD               1.79%         1.79%         1.99%         1.99%
+   Registers, spare flops            11,162, 102   11,196, 102   11,162, 102   11,196, 102
+   ================================  ============  ============  ============  ============
+
+The worst hold of the 900 MHz grade rose to +7.9 ps at FF in the shift mode, so the thin margin for a chip's flat
+timing of section 11 is wider in release 1.5, which has not been timed flat either.

@@ -228,7 +228,9 @@ after the abort stay queued until it is cleared.
 The pause holds the pop in every mode. In bist mode no descriptor leaves the queue and no head is read from its
 macros, with or without the pause. ``bist_mode`` is a static pin whose change is not timed. A descriptor can still
 leave at the first core clock edge at which ``bist_mode`` is 1, and none leaves at a later edge until the core reset
-that follows the run. Releases 1.4 and earlier hold the pop and the refill only while the pin stays 1.
+that follows the run. ``desc_ready`` follows the pin, so a descriptor taken after ``bist_mode`` falls stays queued
+until that reset, which discards it. Releases 1.4 and earlier hold the pop and the refill only while the pin stays
+1.
 
 4.2 Driver sequence for a core reset
 ------------------------------------

@@ -48,6 +48,8 @@ area is that of cells, taps and macros without fill.
    R31    32a122d     clean run, cut off   not kept  not kept   not kept  not kept  not kept    not kept
    R32    6f27fc1     7 sign-offs, PASS    +62.8     0          +4.7      none      pass        13,357
    R33    58f9a46     7 sign-offs, PASS    +62.8     0          +4.7      none      pass        13,357
+   R34    4e14c22     clean run, stopped   +67.2     0          +5.1      none      pass        13,359
+   R35    d14622a     2 sign-offs, PASS    +68.0     0          +7.9      none      pass        13,639
    =====  ==========  ===================  ========  =========  ========  ========  ==========  =============
 
 \* before repair, by ideal clocks and fan-out wires. \** at 33 slots, with macros, as synthesized.
@@ -83,7 +85,10 @@ build files are those of 32a122d) on a new machine, gave SIGNOFF PASS for all se
 1.4's ``make handoff`` then stopped at the spare flops, which the chain order trace took for chain members; its row
 is the 900 MHz grade's spare layout, and the 1 GHz grade's gave +33.7 ps at 1.000 ns, +9.1 ps and 13,556 um2, as
 in R29. R33, a clean ``make signoff`` of the fix, 58f9a46, is release 1.4's run; its row is again the 900 MHz
-grade's spare layout.
+grade's spare layout. R34, a clean ``make signoff`` of 4e14c22 on a new machine, rebuilt every routed file of
+releases 1.0 to 1.4 byte for byte and passed four sign-offs before it was stopped to free memory; its row is release
+1.0's layout. R35 is release 1.5's trial in a working build folder; its row is the 900 MHz grade's new layout with
+the spare cells, and the 1 GHz grade's gave +34.5 ps at 1.000 ns and +9.2 ps.
 
 The records are listed below.
 
@@ -151,6 +156,11 @@ The records are listed below.
    R33    ``r33_release.rst``           release 1.4: the same from a clean checkout of the fix, 58f9a46, with
                                         every routed file byte for byte R32's, and both grades' packages of
                                         release 1.4 build
+   R34    ``r34_rebuild.rst``           release 1.4 rebuilt on a new machine: every routed file byte for byte
+                                        R33's, four sign-offs passed, then stopped to free memory for R35
+   R35    ``r35_repair_trial.rst``      release 1.5: a functional ECO of the repairs was tried and dropped,
+                                        both grades laid out anew with the spare cells, and both sign-offs
+                                        pass from a working build folder; four new mutants killed by the bench
    =====  ============================  ====================================================================
 
 R02 ran from a copy of the synthesized netlist of 32 slots with a constraints file that differed from the committed
