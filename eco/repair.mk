@@ -144,7 +144,8 @@ $(REPAIR_PICTURE): $(REPAIR_BUILD)/final/pme.def flow/picture.tcl
 
 repair-classes: repair-layout
 	$(MAKE) --no-print-directory classes CLASS_LAYOUT=$(SPARE_BUILD) CLASS_DIR=$(REPAIR_BUILD)/classes_before
-	$(MAKE) --no-print-directory classes CLASS_LAYOUT=$(REPAIR_BUILD) CLASS_DIR=$(REPAIR_BUILD)/classes
+	$(MAKE) --no-print-directory classes CLASS_LAYOUT=$(REPAIR_BUILD) CLASS_DIR=$(REPAIR_BUILD)/classes \
+		SDC_MODE_shift=$(REPAIR_SHIFT_SDC)
 
 # ----------------------------------------------------------------------------
 # Continuous integration: the repaired design and bench, and the new runs

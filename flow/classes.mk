@@ -3,9 +3,10 @@
 # ============================================================================
 # Setup at SS and hold at FF, each mode and check in a session of its own, on
 # the layout's flow extraction. CLASS_LAYOUT names the layout's folder and
-# CLASS_CONSTRAINTS the mode files; by default the grade's own. The grade's
-# first record is release 1.1's routed layout timed with the 1 GHz grade's
-# constraints: make classes-first. The layout is named by its absolute path,
+# CLASS_CONSTRAINTS the mode files; by default the grade's own, and a release
+# whose mode file differs names it in SDC_MODE_<mode>, as sdc.mk reads it. The
+# grade's first record is release 1.1's routed layout timed with the 1 GHz
+# grade's constraints: make classes-first. The layout is named by its absolute path,
 # which no rule makes, so that these sessions never start a layout's stages.
 
 CLASS_LAYOUT      ?= $(BUILD)
@@ -24,7 +25,7 @@ class_limit  = $(if $(filter setup,$(call class_check,$(1))),$(CLASS_SETUP_LIMIT
 
 $(CLASS_DIR)/%.txt: flow/endpoints.tcl $(COMMON) $(abspath $(CLASS_LAYOUT)/final/pme.odb $(CLASS_LAYOUT)/final/pme.spef)
 	@mkdir -p $(@D)
-	LAYOUT_DIR=$(CLASS_LAYOUT) MODE_SDC=$(CLASS_CONSTRAINTS)/$(call class_mode,$*).sdc CORNER=$(call class_corner,$*) \
+	LAYOUT_DIR=$(CLASS_LAYOUT) MODE_SDC=$(or $(SDC_MODE_$(call class_mode,$*)),$(CLASS_CONSTRAINTS)/$(call class_mode,$*).sdc) CORNER=$(call class_corner,$*) \
 	  CHECK=$(call class_check,$*) SLACK_MAX=$(call class_limit,$*) RESULT=$@ \
 	  $(PNR) $(PNR_FLAGS) flow/endpoints.tcl > $(@D)/$*.log 2>&1 || { tail -5 $(@D)/$*.log; exit 1; }
 
