@@ -29,7 +29,7 @@ repair_spare_make = $(MAKE) --no-print-directory SPARE_RELEASE=$(REPAIR_RUN) SPA
 
 .PHONY: repair-src repair-run repair-layout repair-bench repair-bench-released repair-bench-netlist \
 	repair-scan-enable repair-scan-enable-fault repair-own-checks signoff-repair signoff-repair-900 \
-	signoff-repair-1g picture-repair repair-classes ci-repair
+	signoff-repair-1g picture-repair repair-classes repair-workload ci-repair
 
 # ----------------------------------------------------------------------------
 # Sources, the new run and its spare cells
@@ -146,6 +146,20 @@ repair-classes: repair-layout
 	$(MAKE) --no-print-directory classes CLASS_LAYOUT=$(SPARE_BUILD) CLASS_DIR=$(REPAIR_BUILD)/classes_before
 	$(MAKE) --no-print-directory classes CLASS_LAYOUT=$(REPAIR_BUILD) CLASS_DIR=$(REPAIR_BUILD)/classes \
 		SDC_MODE_shift=$(REPAIR_SHIFT_SDC)
+
+# ----------------------------------------------------------------------------
+# Page time over seeds on the repaired RTL and bench
+# ----------------------------------------------------------------------------
+# The released checks' workload loop (tests/checks.mk) with the repaired
+# sources: the sign-off workload over REPAIR_SEEDS, failing on a page time over
+# the goal, and the probe with late old translations, which has none
+REPAIR_SEEDS       := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
+REPAIR_BENCH_FILES  = $(addprefix $(REPAIR_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))'))
+
+repair-workload: repair-src
+	$(MAKE) --no-print-directory workload-seeds workload-late SEEDS="$(REPAIR_SEEDS)" CHECKS_DIR=$(REPAIR_BENCH_DIR)/checks \
+		SYNTH_RTL="$(REPAIR_RTL)" BENCH_FILES="$(REPAIR_BENCH_FILES)" \
+		MACRO_MODELS="$(addprefix $(REPAIR_SRC)/tb/,pme_fault_pkg.sv fakeregfile_128x64.sv fakeram_256x64.sv)"
 
 # ----------------------------------------------------------------------------
 # Continuous integration: the repaired design and bench, and the new runs
