@@ -170,7 +170,7 @@ SIGNOFF_CONFIG ?= $(GRADE_CONFIG)
 PROJECT_CHECKS ?= check_floorplan check_floorplan_fault own-checks own-checks-faults \
                   check-lef check-lef-fault sdc-check sdc-check-fault
 
-.PHONY: signoff-layout signoff-900 signoff-900-eco signoff-1g
+.PHONY: signoff-layout signoff-900 signoff-900-eco signoff-1g signoff-repairs
 
 # One grade's layout, views and own checks, then its sign-off run
 signoff-layout: final views $(PROJECT_CHECKS)
@@ -215,7 +215,8 @@ signoff-1g:
 # off side by side, release 1.1's on 6 cores and the pause and spare layouts'
 # on 4 each; last, release 1.5's new layouts of both grades, whose frozen
 # checks start from the spare layouts, on 6 cores each, with the 1 GHz
-# grade's output in build/signoff-repair-1g.log.
+# grade's output in build/signoff-repair-1g.log (signoff-repairs). The two
+# grades share the repaired sources, which are made once before them.
 SIGNOFF_CORES       := 6
 SIGNOFF_CORES_1G    := 3
 PAUSE_SIGNOFF_CORES := 3
@@ -225,6 +226,10 @@ signoff:
 	$(MAKE) --no-print-directory final
 	$(call side_by_side,signoff-layout,signoff-1g,signoff-1g)
 	$(MAKE) --no-print-directory signoff-900-eco PAUSE_SIGNOFF_CORES=4 SPARE_SIGNOFF_CORES=4
+	$(MAKE) --no-print-directory signoff-repairs
+
+signoff-repairs:
+	$(MAKE) --no-print-directory repair-src
 	$(call side_by_side,signoff-repair-900 REPAIR_SIGNOFF_CORES=6,signoff-repair-1g REPAIR_SIGNOFF_CORES=6,signoff-repair-1g)
 
 # ----------------------------------------------------------------------------

@@ -14,7 +14,9 @@ REPAIR_RTL        = $(addprefix $(REPAIR_SRC)/,$(shell python3 -c 'import json; 
 REPAIR_SHIFT_SDC := $(CONSTRAINTS_DIR)/repair/shift.sdc
 REPAIR_NEW_RUNS  := bist_queue_hold release_fields replay_rate
 REPAIR_RUNS      := $(PAUSE_RUNS) $(REPAIR_NEW_RUNS)
-REPAIR_BENCH_DIR := build/repair/bench
+# The bench runs on the RTL are the same for both grades, but make signoff
+# runs the grades' own checks side by side, so each grade has its own folder
+REPAIR_BENCH_DIR := build/repair/bench$(if $(filter 1g,$(GRADE)),_1g)
 
 # The pause's rules (eco/pause.mk) patch the sources and run the bench, the
 # flow's rules lay out the repaired RTL, and the spare stage's rules place the
