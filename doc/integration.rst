@@ -756,7 +756,8 @@ Release 1.5 repairs three faults of release 1.4's logic and times ``scan_en`` in
 Each grade is laid out anew from the repaired RTL in release 1.4's outline, with the same ports, pin shapes and
 order, macro places, power grid and M9 straps, and with the same 51 clusters of spare cells (section 14.1). The
 placement, clock tree and routing inside the outline are new. Release 1.5 is not yet declared: its layouts were
-signed off from a working build folder (run R35), not yet by one ``make signoff`` from a clean checkout.
+signed off from a working build folder (run R35) and built again byte for byte from a clean checkout in run R36,
+but not yet signed off with every other release's in one ``make signoff`` of one commit.
 
 15.1 Function
 -------------
