@@ -789,7 +789,7 @@ measured on each routed layout by ``make repair-scan-enable``, is listed below. 
 clock stopped must come at least this long, plus the flop's setup time, before the next ``core_clk`` edge, and the
 4 ns budget covers it with margin.
 
-.. table:: Settle time of scan_en, release 1.5 (run R35)
+.. table:: Settle time of scan_en, release 1.5 (runs R35 and R36)
 
    ===========  ==========  ==========  ==================================
    Grade        SS          FF          Hold slack at the scan enables

@@ -50,7 +50,7 @@ area is that of cells, taps and macros without fill.
    R33    58f9a46     7 sign-offs, PASS    +62.8     0          +4.7      none      pass        13,357
    R34    4e14c22     clean run, stopped   +67.2     0          +5.1      none      pass        13,359
    R35    d14622a     2 sign-offs, PASS    +68.0     0          +7.9      none      pass        13,639
-   R36    0f2760b     8 sign-offs, PASS    +68.0     0          +7.9      none      pass        13,639
+   R36    0f2760b     9 sign-offs, PASS    +68.0     0          +7.9      none      pass        13,639
    R37    94749a6     classes, 16 seeds    +59.1     0          +6.1      n/a       n/a         n/a
    =====  ==========  ===================  ========  =========  ========  ========  ==========  =============
 
@@ -93,8 +93,8 @@ releases 1.0 to 1.4 byte for byte and passed four sign-offs before it was stoppe
 the spare cells, and the 1 GHz grade's gave +34.5 ps at 1.000 ns and +9.2 ps. R36, a clean ``make signoff`` of
 a8493d6, passed the seven sign-offs of releases 1.0 to 1.4 with every routed file byte for byte R33's, and its
 third round stopped on a folder that both grades' repair lanes shared; the fix, 0f2760b, ran that round again in
-the same checkout (``make signoff-repairs``), where ``pme-repair`` passed; ``pme-1g-repair`` was still running
-when this table was written. Its row is the 900 MHz grade's new layout, byte for byte R35's. R37's slack is the flow's own
+the same checkout (``make signoff-repairs``), where both release 1.5 sign-offs passed. Its row is the 900 MHz
+grade's new layout, byte for byte R35's, and the 1 GHz grade's gave +34.5 ps at 1.000 ns and +9.2 ps. R37's slack is the flow's own
 extraction of release 1.5's 900 MHz layout (func mode, setup at SS and hold at FF), from ``make repair-classes``;
 the 1 GHz grade's gave +3.2 ps in the bist mode and +8.8 ps.
 
@@ -171,7 +171,7 @@ The records are listed below.
                                         pass from a working build folder; four new mutants killed by the bench
    R36    ``r36_release.rst``           release 1.5 from a clean checkout: seven sign-offs pass at a8493d6;
                                         the grades' repair lanes must not share a bench folder (0f2760b),
-                                        then ``pme-repair`` passes; not yet one ``make signoff``
+                                        then both release 1.5 sign-offs pass; not yet one ``make signoff``
    R37    ``r37_classes_seeds.rst``     release 1.5's path classes against release 1.4's, and the page time
                                         over 16 seeds on the repaired RTL: 1,043 cycles on every seed
    =====  ============================  ====================================================================
