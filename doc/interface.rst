@@ -16,8 +16,8 @@ budgets.
 1 Parameters and clocks
 =======================
 
-The block has one parameter, ``SLOTS``, the number of pages that can be in migration at once. It is 33. Slot
-numbers are six bits wide at every port.
+The block has one parameter, ``SLOTS``, the number of pages that can be in migration at once. It is 33, and may be set
+from 16 to 48. Slot numbers are six bits wide at every port.
 
 The clocks are listed below. ``axi_clk`` is not a port. It is made inside the block by a clock gate on ``core_clk``
 whose enable is the pin ``axi_clk_phase``, unregistered. The chip's clock controller drives ``axi_clk_phase`` high in
@@ -165,8 +165,8 @@ another in flight. The PME does not check this.
 
 A descriptor leaves the queue (a pop) when a slot is free and takes that slot. ``DESC_COUNT`` counts it out at the
 core clock edge of the pop. A descriptor taken at edge *T* into an empty queue leaves at edge *T* + 4 when a slot is
-free and nothing holds the pop, and one edge later for each descriptor taken meanwhile, whose write delays the
-refill of the head. With ``LEAD`` not reached and the MMU request stage empty, the invalidate request of a
+free and nothing holds the pop, and one edge later for each descriptor taken at the edges right after it, *T* + 1,
+*T* + 2 and on without a gap. With ``LEAD`` not reached and the MMU request stage empty, the invalidate request of a
 descriptor that leaves at edge *P* is offered on ``mmu_req`` from edge *P* + 4.
 
 4.1 Pause
@@ -306,7 +306,9 @@ Once every write of the page has been reported done on ``tierX_wdone``, the PME 
 The write-entry acknowledgement releases the page, and its held headers replay on ``mmu_replay`` at one per cycle.
 The first held header of a released page is taken at most 5 cycles after the acknowledgement was taken, while
 ``mmu_replay_ready`` stays high. A newly released page's first header goes out ahead of the rest of an older page's
-list. The older list then resumes, and the pages' remaining headers follow in release order.
+list. The older list then resumes, and the pages' remaining headers follow in release order. A header held after its
+page's list has run empty, before the page's second invalidate acknowledgement, goes behind the lists waiting then; its
+order against other pages' headers is free.
 
 5.8 End
 -------
