@@ -174,9 +174,10 @@ The records are listed below.
                                         then both release 1.5 sign-offs pass; not yet one ``make signoff``
    R37    ``r37_classes_seeds.rst``     release 1.5's path classes against release 1.4's, and the page time
                                         over 16 seeds on the repaired RTL: 1,043 cycles on every seed
-   R39    ``r39_slots_range.rst``       release 1.5's RTL and bench at ``SLOTS`` of 16, 33 and 48: every
-                                        check of the block passes; two scenario checks of the bench do not
-                                        arise at 16 and 48, and one test needs a longer time limit at 48
+   R39    ``r39_interface_probes.rst``  release 1.5's RTL and bench at ``SLOTS`` of 16 and 48: every check of
+                                        the block passes, but two scenario checks of the bench do not arise
+                                        and one test needs a longer time limit at 48; the pop latency after
+                                        a push into an empty queue, as the specification's section 4 states
    =====  ============================  ====================================================================
 
 R02 ran from a copy of the synthesized netlist of 32 slots with a constraints file that differed from the committed

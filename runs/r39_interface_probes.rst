@@ -1,13 +1,14 @@
 .. ============================================================================
-.. r39_slots_range.rst : release 1.5's RTL and bench at SLOTS 16, 33 and 48
+.. r39_interface_probes.rst : release 1.5's RTL against two statements of the interface specification
 .. ============================================================================
 
-=============================================================
-R39 Release 1.5's RTL and bench at SLOTS of 16, 33 and 48
-=============================================================
+======================================================================================
+R39 Probes of the interface specification: the range of SLOTS and the pop latency
+======================================================================================
 
-Run R39 is a probe of the range of ``SLOTS`` that the interface specification, section 1, states: 16 to 48. The
-layout and every sign-off are at 33, the default. The probe ran on 2026-12-24 at commit 1a4277f, beside run R38,
+Run R39 probes two statements of the interface specification on release 1.5's RTL: the range of ``SLOTS``,
+16 to 48 (section 1), and the pop latency after a push into an empty queue (section 4). The layout and every
+sign-off are at ``SLOTS`` = 33, the default. The probe ran on 2026-12-24 at commit 1a4277f, beside run R38,
 on release 1.5's RTL and bench as ``make repair-src`` writes them (the patches of ``eco/pause/`` and
 ``eco/repair/`` applied to copies of ``rtl/`` and ``tb/``; the folder was the same, file for file, as run R36's).
 For each value the RTL was copied and the one line ``parameter int SLOTS = 33`` of ``pme.sv`` was set to the
@@ -17,8 +18,8 @@ bench reads the number of slots from ``STATUS`` after reset and accepts 16 to 48
 below, the copy of the bench used at all three values printed the edges of two pages at one point; nothing else in
 it was changed. None of this is a make target, and none of its files are committed.
 
-Results
-=======
+Range of SLOTS
+==============
 
 .. table:: Bench tests by SLOTS, seed 1
 
@@ -53,10 +54,33 @@ does not arise; at 33 it does. The check is of the scenario, not of a rule of th
 cycles with 76 of 98 pages done and the rest still copying. With the watchdog raised to 160,000 cycles in a further
 copy of the bench, the test passed at 48.
 
-What this shows and what it does not
-====================================
-
 The RTL at 16 and 48 passed every check of the bench except the two above, which are limits of the bench's
 scenarios. Only ``SLOTS`` = 33 is synthesized, laid out and signed off, and the hard macro of each grade is built at
 33. No run synthesized, linted or proved equal the RTL at 16 or 48 here; run R01 synthesized 32, 33, 34 and 40
 (plan, section 14). One seed was run at each value.
+
+Pop latency
+===========
+
+A further copy of the bench at ``SLOTS`` = 33 had one added test, ``probe_pop``, which is not committed: from an
+idle block with no translated traffic and the MMU taking every request at once, it pushes a descriptor into the
+empty queue at edge *T*, pushes further descriptors at the edges of a pattern after it, waits until every page has
+ended and prints the edges of the descriptors taken and the edge at which the head's invalidate request was taken,
+all counted from *T* in the bench's own counting. Its output, seed 1:
+
+.. code-block:: text
+
+   PROBE pushes after T:  head invalidate taken at T+9
+   PROBE pushes after T: T+1  head invalidate taken at T+10
+   PROBE pushes after T: T+2  head invalidate taken at T+9
+   PROBE pushes after T: T+3  head invalidate taken at T+9
+   PROBE pushes after T: T+4  head invalidate taken at T+9
+   PROBE pushes after T: T+1 T+2  head invalidate taken at T+11
+   PROBE pushes after T: T+1 T+3  head invalidate taken at T+10
+   PROBE pushes after T: T+2 T+3  head invalidate taken at T+9
+   PROBE pushes after T: T+1 T+2 T+3 T+4 T+5  head invalidate taken at T+14
+
+The head is delayed one edge for each descriptor taken at *T* + 1, *T* + 2 and on without a gap, and not by one
+taken after a gap, as section 4 now states. The bench counts a descriptor at the edge after the handshake that its
+driver sees, so its absolute edges are not those of the specification's counting; only the delays were compared.
+The release order of section 5.7 for a header held after its page's list ran empty was not probed here.
