@@ -50,11 +50,12 @@ else
 $(error GRADE is '$(GRADE)': the grades are '' (900 MHz) and 1g)
 endif
 
-# The hand-off takes release 1.4's layout of the grade, the spare cells' on
-# the pause ECO's, unless RELEASE names an earlier one: 1.3 the pause ECO's
-# layout, 1.2 the layout released before it (release 1.1's for the 900 MHz
-# grade, which release 1.2 holds unchanged)
-RELEASE ?= 1.4
+# The hand-off takes release 1.5's layout of the grade, the repaired RTL's new
+# layout with the spare cells, unless RELEASE names an earlier one: 1.4 the
+# spare cells' on the pause ECO's layout, 1.3 the pause ECO's layout, 1.2 the
+# layout released before it (release 1.1's for the 900 MHz grade, which release
+# 1.2 holds unchanged)
+RELEASE ?= 1.5
 ifeq ($(RELEASE),1.5)
 HANDOFF_LAYOUT    := $(REPAIR_BUILD)
 HANDOFF_CHAIN_MAP := $(REPAIR_BUILD)/scan_stitch/chains.map

@@ -7,9 +7,9 @@ ifeq ($(VIEW_CORNERS),)
 $(error flow/handoff.mk needs VIEW_CORNERS from the Makefile)
 endif
 
-# flow/grade.mk names the grade's layout, release and chain map: release 1.4's
-# by default, release 1.3's or 1.2's with RELEASE=1.3 or RELEASE=1.2. The 1 GHz
-# grade's package is made with GRADE=1g.
+# flow/grade.mk names the grade's layout, release and chain map: release 1.5's
+# by default, release 1.4's, 1.3's or 1.2's with RELEASE=1.4, 1.3 or 1.2. The
+# 1 GHz grade's package is made with GRADE=1g.
 HANDOFF           := $(HANDOFF_LAYOUT)/handoff
 HANDOFF_VIEWS     := $(HANDOFF_LAYOUT)/views
 HANDOFF_LEF       := $(FLOW_HOME)/platforms/asap7/lef
