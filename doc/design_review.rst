@@ -325,8 +325,8 @@ covering test or run has passed, and the status names the run that closed it.
      - A flop set by ``bist_mode`` and cleared only by the core logic reset holds the pop and the head refill until
        the core reset that follows the run (sections 4.1 and 10).
      - bist_queue_hold, which must fail on release 1.4's RTL
-     - open: passes on the repaired RTL and on both grades' routed netlists, and both new layouts pass
-       their sign-offs (runs R35 and R36); release 1.5 is not yet declared
+     - closed: passes on the repaired RTL and on both grades' routed netlists, and release 1.5's layouts pass
+       their sign-offs (run R38)
    * - V2
      - Page A ends with a release request that waits behind another page's invalidate while ``mmu_req_ready`` is
        low. Its slot is free from the grant, descriptor B takes it, and the request leaves naming B's entry index
@@ -335,8 +335,8 @@ covering test or run has passed, and the status names the run that closed it.
      - The slot of a page ended by a release request is free only from the edge at which the request is offered
        on ``mmu_req``, after its fields are taken (section 5.8).
      - release_fields, which must fail on release 1.4's RTL
-     - open: passes on the repaired RTL and on both grades' routed netlists, and both new layouts pass
-       their sign-offs (runs R35 and R36); release 1.5 is not yet declared
+     - closed: passes on the repaired RTL and on both grades' routed netlists, and release 1.5's layouts pass
+       their sign-offs (run R38)
    * - V3
      - 30 held headers of one page replay in 31 cycles, and 50 in 52 cycles when another page with an empty list
        is released during the replay, against one header a cycle.
@@ -345,8 +345,8 @@ covering test or run has passed, and the status names the run that closed it.
        final header is never held back, and the read passes to the list behind a newly released page whose list
        is empty (sections 5.7 and 5.8).
      - replay_rate, which must fail on release 1.4's RTL
-     - open: passes on the repaired RTL and on both grades' routed netlists, and both new layouts pass
-       their sign-offs (runs R35 and R36); release 1.5 is not yet declared
+     - closed: passes on the repaired RTL and on both grades' routed netlists, and release 1.5's layouts pass
+       their sign-offs (run R38)
    * - V4
      - No sign-off mode times ``scan_en``: func and bist hold it at 0 and shift at 1, so the 1 GHz flow
        constraints' false path on it rests on a shift timing that does not exist, and the capture protocol, which
@@ -356,8 +356,8 @@ covering test or run has passed, and the status names the run that closed it.
        enables are timed on ``scan_clk`` against the 4 ns port budget, and the integration notes give the
        measured settle time of each grade (integration notes, section 7).
      - the shift mode of the sign-offs ``pme-repair`` and ``pme-1g-repair``, and ``make repair-scan-enable``
-     - open: both sign-offs time ``scan_en`` in the shift mode and pass (runs R35 and R36); release 1.5 is not
-       yet declared
+     - closed: both sign-offs time ``scan_en`` in the shift mode and pass, and the settle time is measured on
+       both routed layouts (runs R35, R36 and R38)
 
 S5 replaces the part of R7's fix that gated ready and valid asynchronously. R7's own case is still covered, because a
 transfer that completes before the port enable falls is discarded with the rest of the domain's state, and the

@@ -28,8 +28,9 @@ checkout of it signed off all five layouts of releases 1.0 to 1.3 and built both
 
 Release 1.4 puts 51 clusters of spare cells into both grades' release 1.3 layouts, so that a later functional fix
 can be made on the metal and via layers alone, and keeps their function, outline, pins, pin order, placement,
-clock tree and power grid (section 14). Release 1.5, not yet declared, repairs three faults of the logic and times
-``scan_en`` in the shift mode, in new layouts of both grades in the same outline and pin map (section 15).
+clock tree and power grid (section 14). Release 1.5 repairs three faults of the logic and times ``scan_en`` in the
+shift mode, in new layouts of both grades in the same outline and pin map (section 15). A clean checkout signed off
+all nine layouts of releases 1.0 to 1.5 and built both grades' packages of release 1.5 (run R38).
 
 The 900 MHz grade is release 1.1, whose layout is release 1.0's with a hold-cell ECO. The ECO took out 1,460 hold
 cells and put 237 of the kit's delay cells (``HB1xp67`` to ``HB4xp67``) in place of chains of them, and left the
@@ -278,9 +279,10 @@ two levels otherwise.
 9 Views and constraints
 =======================
 
-``make handoff`` builds the package below into ``build/pme_eco/handoff/`` from the routed layout of release 1.1,
-with a ``MANIFEST`` that names the release and the commit it was built from and gives each file's size and SHA-256.
-Nothing of it is committed.
+Each release's package holds the files below, with a ``MANIFEST`` that names the release and the commit it was
+built from and gives each file's size and SHA-256. ``make handoff`` builds the current release's (section 15.3);
+release 1.1's layout is packaged by ``make RELEASE=1.2 handoff`` into ``build/pme_eco/handoff/``. Nothing of it is
+committed.
 
 .. table:: Hand-off package
 
@@ -457,9 +459,9 @@ are its own files.
    ===========  ============  =======================================  ========================================
    Bin          Grade         Package                                  Layout
    ===========  ============  =======================================  ========================================
-   standard     900 MHz       ``make handoff``,                        release 1.1's (the ECO on release 1.0)
+   standard     900 MHz       ``make RELEASE=1.2 handoff``,            release 1.1's (the ECO on release 1.0)
                               ``build/pme_eco/handoff/``
-   faster       1 GHz         ``make GRADE=1g handoff``,               the 1 GHz grade's (runs R17 and R22)
+   faster       1 GHz         ``make GRADE=1g RELEASE=1.2 handoff``,   the 1 GHz grade's (runs R17 and R22)
                               ``build/pme_1g/handoff/``
    ===========  ============  =======================================  ========================================
 
@@ -606,9 +608,9 @@ asserted only with the partition's translated traffic stopped, is met by step 3.
 13.3 Packages and bins
 ----------------------
 
-Each grade's package is built from its ECO layout by ``make handoff`` (900 MHz) and ``make GRADE=1g handoff``
-(1 GHz), with a manifest that names release 1.3, the grade and the commit. Release 1.2's packages are still built
-from the same checkout with ``RELEASE=1.2``.
+Each grade's package is built from its ECO layout by ``make RELEASE=1.3 handoff`` (900 MHz) and ``make GRADE=1g
+RELEASE=1.3 handoff`` (1 GHz), with a manifest that names release 1.3, the grade and the commit. Release 1.2's
+packages are still built from the same checkout with ``RELEASE=1.2``.
 
 .. table:: Packages of release 1.3
 
@@ -706,9 +708,10 @@ the two largest AND-OR and OR-AND gates take a cell from a neighbouring cluster,
 14.3 Packages
 -------------
 
-Each grade's package of release 1.4 is built from its spare layout by ``make handoff`` (900 MHz) and ``make
-GRADE=1g handoff`` (1 GHz), with a manifest that names release 1.4, the grade and the commit. Release 1.3's and
-release 1.2's packages are still built from the same checkout with ``RELEASE=1.3`` and ``RELEASE=1.2``.
+Each grade's package of release 1.4 is built from its spare layout by ``make RELEASE=1.4 handoff`` (900 MHz) and
+``make GRADE=1g RELEASE=1.4 handoff`` (1 GHz), with a manifest that names release 1.4, the grade and the commit.
+Release 1.3's and release 1.2's packages are still built from the same checkout with ``RELEASE=1.3`` and
+``RELEASE=1.2``.
 
 .. table:: Packages of release 1.4
 
@@ -755,9 +758,8 @@ by as much.
 Release 1.5 repairs three faults of release 1.4's logic and times ``scan_en`` in the shift mode (plan, section 20).
 Each grade is laid out anew from the repaired RTL in release 1.4's outline, with the same ports, pin shapes and
 order, macro places, power grid and M9 straps, and with the same 51 clusters of spare cells (section 14.1). The
-placement, clock tree and routing inside the outline are new. Release 1.5 is not yet declared: its layouts were
-signed off from a working build folder (run R35) and built again byte for byte from a clean checkout in run R36,
-but not yet signed off with every other release's in one ``make signoff`` of one commit.
+placement, clock tree and routing inside the outline are new. Its layouts were first signed off in run R35 and
+again, byte for byte the same, with every other release's by one ``make signoff`` from a clean checkout in run R38.
 
 15.1 Function
 -------------
@@ -789,7 +791,7 @@ measured on each routed layout by ``make repair-scan-enable``, is listed below. 
 clock stopped must come at least this long, plus the flop's setup time, before the next ``core_clk`` edge, and the
 4 ns budget covers it with margin.
 
-.. table:: Settle time of scan_en, release 1.5 (runs R35 and R36)
+.. table:: Settle time of scan_en, release 1.5 (runs R35, R36 and R38)
 
    ===========  ==========  ==========  ==================================
    Grade        SS          FF          Hold slack at the scan enables
@@ -804,21 +806,23 @@ untimed (plan, section 20.3).
 15.3 Packages
 -------------
 
-Each grade's package of release 1.5 is built from its new layout with the spare cells by ``make RELEASE=1.5
-handoff`` (900 MHz, ``build/pme_repair_spare/handoff/``) and ``make GRADE=1g RELEASE=1.5 handoff`` (1 GHz,
-``build/pme_1g_repair_spare/handoff/``), with a manifest that names release 1.5. The netlist, parasitics, GDS,
+Each grade's package of release 1.5 is built from its new layout with the spare cells by ``make handoff``
+(900 MHz, ``build/pme_repair_spare/handoff/``) and ``make GRADE=1g handoff`` (1 GHz,
+``build/pme_1g_repair_spare/handoff/``), with a manifest that names release 1.5, the grade and the commit. The netlist, parasitics, GDS,
 timing views, chain order and standalone constraints are new, and ``pme_shift.sdc`` leaves ``scan_en`` free. The
-LEF abstract is byte for byte release 1.4's in both grades (run R35), and the BIST map lists the same macros at the
-same places. Until release 1.5 is declared, ``make handoff`` still builds release 1.4's packages (section 14.3).
+LEF abstract is byte for byte release 1.4's in both grades (runs R35, R36 and R38), and the BIST map lists the same
+macros at the same places. Release 1.4's packages are still built from the same checkout with ``RELEASE=1.4``
+(section 14.3).
 
 15.4 Figures of release 1.5
 ---------------------------
 
-The figures below are those of the trial sign-offs of each grade's release 1.5 layout in run R35, beside release
-1.4's in run R33. The spare cells are counted in the area and power. Every other figure of sections 1 to 14 stays
-as given there until release 1.5 is declared.
+The figures below are those of the sign-offs of each grade's release 1.5 layout and release 1.4's in run R38,
+which equal those of runs R35 and R33. The spare cells are counted in the area and power. The figures of sections 1
+to 14 are those of the releases that they name; release 1.5's layouts differ from them in every figure that rests
+on placement, and the record of run R38 gives its main figures.
 
-.. table:: Release 1.5 against release 1.4, runs R35 and R33
+.. table:: Release 1.5 against release 1.4, run R38
 
    ================================  ============  ============  ============  ============
    Figure                            900 MHz, 1.4  900 MHz, 1.5  1 GHz, 1.4    1 GHz, 1.5

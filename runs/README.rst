@@ -174,6 +174,9 @@ The records are listed below.
                                         then both release 1.5 sign-offs pass; not yet one ``make signoff``
    R37    ``r37_classes_seeds.rst``     release 1.5's path classes against release 1.4's, and the page time
                                         over 16 seeds on the repaired RTL: 1,043 cycles on every seed
+   R38    ``r38_release.rst``           release 1.5: a clean checkout of 1a4277f gives SIGNOFF PASS for all
+                                        nine configurations in one ``make signoff``, every routed file byte
+                                        for byte R33's or R35's, and both grades' packages of release 1.5
    R39    ``r39_interface_probes.rst``  release 1.5's RTL and bench at ``SLOTS`` of 16 and 48: every check of
                                         the block passes, but two scenario checks of the bench do not arise
                                         and one test needs a longer time limit at 48; the pop latency after
